@@ -1,0 +1,36 @@
+{
+  "top": "sculptor",
+  "files": [
+    "rtl/sculptor_pkg.sv",
+    "rtl/sculptor_sync.sv",
+    "rtl/sculptor_reset_sync.sv",
+    "rtl/sculptor_clock_gate.sv",
+    "rtl/sculptor_lane_sram.sv",
+    "rtl/sculptor_bank_sram.sv",
+    "rtl/sculptor_lane.sv",
+    "rtl/sculptor.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "sculptor_tb",
+    "files": ["tb/sculptor_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sculptor_model.py",
+  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "sculptor_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/sculptor.func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_tile", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

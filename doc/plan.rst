@@ -1,0 +1,407 @@
+Sculptor-OSU plan
+=================
+
+Sculptor-OSU is the operand slicer of one cluster of an FP64-emulating matrix
+accelerator. It takes 32x32 FP64 tiles, gives every row of an A tile and
+every column of a B tile a power-of-two scale, aligns each element to its
+scale, truncates it and splits it exactly into seven signed INT8 digits. The
+digits are stored as slice planes in sixteen banks, from which the matrix
+array reads one 512-bit word a cycle, and the scales leave on an 88-bit
+sideband. The block is built in ASAP7 for 1.1 GHz at the SS corner (0.63 V,
+100 C). Port and register behaviour is defined in the interface chapter.
+
+Tile format and arithmetic
+--------------------------
+
+An element has sign s (bit 63), exponent field e (bits 62 to 52) and fraction
+f (bits 51 to 0). Its effective exponent is E = e for 1 <= e <= 2046 and
+E = 1 for e = 0. Its significand is m = 2^52 + f for 1 <= e <= 2046 and m = f
+for e = 0, so zeros and subnormals share the scale rules of normal numbers.
+An element with e = 2047 (infinity or NaN) is special.
+
+The scale S of an A row or a B column is the largest E of its non-special
+elements, and 1 when there are none (an all-zero row or column has scale 1).
+Special elements are left out of the maximum, slice to zero and raise the
+special event.
+
+The aligned value of a non-special element is
+
+    T = (-1)^s * floor(m / 2^(S-E)),
+
+truncation toward zero of the magnitude. S - E is at least 0. A shift of 53
+or more gives T = 0, so the shifter clamps the shift at 63. Because m < 2^53,
+|T| < 2^53.
+
+T is written as seven signed digits d0 to d6 with
+
+    T = d0 * 2^48 + d1 * 2^40 + ... + d5 * 2^8 + d6,
+
+every digit in -128 to 127. The digits come from balanced recoding of the
+56-bit two's complement form U of T, least significant byte first. With
+carry c6 = 0, byte k of U (u6 the lowest, u0 the highest) and
+v = uk + ck (uk unsigned for k >= 1), the digit is dk = v - 256 and the carry
+into the next byte is 1 when v >= 128, else dk = v and the carry is 0. The top
+digit is d0 = u0 + c0 with u0 read as a signed byte. Seven such digits span
+-0x80808080808080 to 0x7F7F7F7F7F7F7F, and since |T| < 2^53 the top digit
+lies in -32 to 32. A special element gives seven zero digits, and so does any
+element whose T is 0. Digit dk forms plane k, so plane 0 is the most
+significant.
+
+Data flow
+---------
+
+A tile enters on the 512-bit ingress in 128 beats. The distributor in the
+top deals each row's four beats to lane (row mod 4), so lane j receives the
+local rows m = 0 to 7 (tile rows 4m+j). Each lane buffers a beat in its
+ingress staging, runs pass one on it (maximum-exponent scan) and writes its
+eight elements into the lane store. When a tile is complete in the store and
+its scales are known, pass two reads it back, row by row for an A tile and
+column by column for a B tile, through the extraction units, and the
+plane-row stager gathers the digits into 32-byte plane rows. The top's bank
+writer puts the plane rows into the sixteen banks, the feed reads them as
+array words, and the sideband sends the scales.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Level
+     - Function
+   * - distributor
+     - top
+     - Input register and skid buffer, beat counting and kind check, one
+       output register per lane, credit counters (5 per lane), scale queue
+       reservation
+   * - ingress staging
+     - lane
+     - Five 512-bit entries with eight pending-element bits each
+   * - pass one
+     - lane
+     - Row maxima and 32 column partial maxima of each tile, pending
+       registers, two scale sets
+   * - lane store
+     - lane
+     - Four single-port 128x64 SRAMs holding two tiles, and the access
+       scheduler
+   * - extraction units
+     - lane
+     - ``EXTRACT_UNITS`` copies, each aligning, truncating and slicing one
+       element a cycle in a four-stage pipeline
+   * - plane-row stager
+     - lane
+     - Two buffers of seven 32-byte plane rows, sent on ``pr_`` with
+       three credits
+   * - scale merge
+     - top
+     - Captures the lanes' partials, four-way maximum, drives ``scale_``
+   * - scale queue and sideband
+     - top
+     - Four tile slots of 32 scales, four beats a tile on ``sb_``
+   * - bank writer
+     - top
+     - Three-entry plane-row FIFO per lane, bank map, arbitration
+   * - banks
+     - top
+     - Sixteen two-port 128x64 SRAMs with byte write masks
+   * - feed
+     - top
+     - Read scheduler, sub-word select, output register and skid buffer
+   * - APB and crossings
+     - top
+     - Register file in the ``pclk`` domain, configuration and status
+       handshakes, reset synchronizers
+
+Pass one and scale sets
+-----------------------
+
+Pass one works on each beat in the cycle after it is registered at the lane
+input. It keeps the running maximum of the current row and one running
+partial maximum per column, all starting at 1 with each tile. A row's maximum
+is final with its fourth beat; the lane's eight row maxima are final with its
+last beat and are sent on ``rs_`` for the sideband. The column partials are
+final one cycle after the last beat and are sent on ``pmax_``.
+
+Each store buffer b has a scale set: eight row scales and 32 column scales.
+Pass two of the tile in buffer b reads only set b. Pass one never writes a
+set directly. A tile's row maxima, and for a B tile the column scales
+returned on ``scale_``, first go to pending registers, and are loaded into
+set b only when the tile that used set b before (two tiles earlier) has had
+its last element pass the first extraction stage. A set is therefore never
+changed while any element of its previous tile can still read it, however
+long the feed stalls. At most one tile can be pending, because pass one of
+tile n+3 needs the staging entries that only tile n+1's reads free, and
+those reads follow the end of tile n.
+
+Lane store
+----------
+
+Element (local row r, column c) of the tile in buffer b lies in lane SRAM
+(r + c) mod 4 at address 64b + 8r + c/4. Four consecutive elements of a row
+or of a column fall in four different SRAMs. Each SRAM takes one access a
+cycle. The scheduler gives pass two the SRAMs of its next reads first, up to
+``EXTRACT_UNITS`` a cycle, and in each other SRAM writes one pending element
+from the staging, oldest entry first. With no read pending, four elements a
+cycle are written. A staging entry is freed, and a credit returned, when its
+eighth element is written.
+
+An element of buffer b may be written once the element that it replaces has
+been read. Buffers are released row by row: row r of buffer b is free once
+element (r, 31) of the previous tile has been read, which in column order
+happens only in the last column.
+
+Pass two of a tile starts when all 32 of its beats are written, its scale set
+is loaded (or loads in the same cycle), pass two of the previous tile has
+issued its last read, and the stager has room. It reads the local rows in
+order, columns 0 to 31 (A), or the columns in order, rows 0 to 7 (B), and
+keeps that order through the extraction units and the stager.
+
+Extraction unit
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 1
+     - Decode the element, form m and E, compute S - E and clamp the shift to 63
+   * - 2
+     - Six-level right shift of the 53-bit significand
+   * - 3
+     - Conditional negation into 56-bit two's complement
+   * - 4
+     - Balanced recoding: carry chain over the seven bytes and the digit increments
+
+The scale is read from set b in stage 1. Each stage is a register boundary,
+which leaves the 909 ps period for a 64-bit shift or a 56-bit adder with
+margin at SS.
+
+Plane rows, K order and bank map
+--------------------------------
+
+An array word is two 32-byte lines. For an A tile line L is row L of a plane,
+and for a B tile it is column L, so each line runs along K. Inside a line,
+byte 8j+m holds K index 4m+j, so the eight bytes of each 64-bit sub-word come
+from one lane. A and B tiles use the same K order, so every dot product that
+the array forms is unchanged. Every plane row that a lane sends is four whole
+64-bit sub-words, and a plane row is written into the banks as four 64-bit
+writes in one cycle. The byte masks of the banks are all set on every write.
+
+Sub-word j of line L of plane p of the tile in bank buffer t goes to bank
+4(L mod 4) + ((j + L) mod 4) at address 64t + 8p + L/4. Of each bank's 128
+words, 112 are used. An A plane row of lane j (line L, L mod 4 = j) fills the
+four banks of group j. A B plane row of lane j (lines L to L+3) writes bank
+4i + ((j+i) mod 4) for i = 0 to 3, one in each group. Lanes working on tiles
+of one kind therefore never meet on a bank. An A and a B plane row always
+meet on one bank, and the bank writer then serves the lower lane number
+first.
+
+Feed word w of plane p reads lines 2w and 2w+1, which lie in eight distinct
+banks at address 64t + 8p + w/2, and rotates the sub-words into place. A tile
+is 112 reads. The feed starts a bank buffer when all 224 plane rows of its
+tile are written, and the bank writer starts writing a buffer again when the
+feed has issued the last read of its previous tile.
+
+Scale round trip
+----------------
+
+A B tile's column scales need all four lanes' partials, and lane 3 takes the
+tile's last beat. The round trip from that beat to the first pass-two read of
+the tile is six cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - Last beat registered at the lane input
+   * - 1
+     - Column partials updated; ``pmax_valid`` and ``pmax_data`` driven
+   * - 2
+     - Partials captured at the scale merge (lanes 0 to 2 were captured earlier and held)
+   * - 3
+     - Four-way maximum registered; ``scale_valid`` and ``scale_data`` driven
+   * - 4
+     - Scales registered in every lane (pending register)
+   * - 5
+     - Scale set loaded; first pass-two read issued
+
+The merge holds one capture register per lane. Lanes report tiles in order
+and lane 3 always reports last, because its last row is the tile's last.
+An A tile uses the lane's own row maxima and has no round trip.
+
+Scale queue and sideband
+------------------------
+
+The scale queue holds four tiles of 32 scales. The distributor reserves a
+slot before it lets a tile's first beat on to the lanes, and the slot is
+freed when the sideband's fourth beat of that tile is taken. A slot is filled
+from the four lanes' ``rs_`` (A, row 4m+j from lane j's local row m) or from
+the merge (B). The sideband sends the oldest slot once it is filled. Because
+every admitted tile owns a slot, no scale is overwritten however long
+``sb_ready`` stays low; ingress stops after the fourth unsent tile.
+
+Credit loops and throughput
+---------------------------
+
+A lane takes a four-beat row every 16 cycles and drains it at two elements a
+cycle. With s the cycles from the distributor's launch of a beat to its
+first SRAM write, and c those from the last write of an entry to the next
+launch into it, N staging entries need 4N >= 12 + s + c. Five entries cover
+s + c up to 8; the design has s = 3 (lane input register, staging entry,
+SRAM write) and c = 3 (credit register, counter, launch register).
+
+A lane sends seven plane rows every 16 cycles, so a FIFO of F entries with a
+credit loop of R cycles needs F/R >= 7/16. Three entries cover R up to 6; the
+design has R = 5 (``pr_`` register, FIFO entry, bank write, credit register,
+lane counter).
+
+The steady state is one tile per 128 cycles, set by the ingress (128 beats)
+and by the lane store alike (256 writes and 256 reads on four single-port
+SRAMs). A B tile can lose up to its six-cycle round trip in the lane that
+finishes last, so a mixed A/B stream is expected between 128 and 134 cycles a
+tile. The target is 136, measured by the bench over at least 32 tiles in
+steady state. Bank conflicts cost a cycle of a lane's FIFO near kind changes,
+which the FIFO hides. ``EXTRACT_UNITS`` sets the read rate: one unit halves it
+and misses the target, and a third unit adds no steady-state rate because
+the store delivers two reads a cycle on average.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Name
+     - Use
+   * - ``clk``
+     - Core clock, 909 ps; every register of the lanes and the top except the register file
+   * - ``pclk``
+     - APB clock, 10 ns, asynchronous; register file and the APB halves of the crossings
+   * - ``func``
+     - Functional mode: ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - Scan shift: ``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 100 MHz
+
+``rst_n`` and ``presetn`` each pass a three-stage synchronizer in their own
+domain that samples the pin as data, so both edges are synchronous. The port
+ready and credit registers are cleared while stage 2 or stage 3 shows reset,
+and the other registers while stage 3 does, so a port stops accepting one
+cycle before the logic behind it enters reset and accepts again only after it
+has left. Every register other than the synchronizers is a scan flop with a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+lanes take the top's logic reset through one register each. In
+``test_mode`` the synchronizers are bypassed by the reset pins.
+
+The reset lengths of the interface chapter follow from what each reset must
+clear. ``rst_n`` needs three ``clk`` cycles for its synchronizer, one for the
+lane reset register and one for the logic, which 8 cycles cover. It also
+needs 4 ``pclk`` periods, so that a status request that the APB side has
+started capturing is finished before the core leaves reset (see below).
+``presetn`` needs three ``pclk`` cycles for its synchronizer and one for the
+logic.
+
+Configuration handshake
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``CTRL`` reaches the core by a four-phase level handshake. The APB side loads
+its configuration data register from ``CTRL`` and raises a request level. The
+core synchronizes the request (two stages), captures the data on the rising
+edge of the synchronized request only, and raises its acknowledge. The APB
+side drops the request on the synchronized acknowledge, and the core drops
+the acknowledge when it sees the request low. The data register is held
+stable from the load until the acknowledge falls. A ``pclk`` reset drops the
+request but never starts a transfer, because the core only captures on a
+rising request.
+
+The APB side starts a transfer when the handshake is idle (request and
+synchronized acknowledge low) and one of these holds: ``CTRL`` was written
+since the last transfer started, the core's configuration-wanted level is
+high, or ``presetn`` has just been released. A core reset sets the
+configuration-wanted level, which crosses to the APB side and is cleared when
+the core captures a transfer. While it is set the core admits no tile. A reset
+of either domain alone therefore leaves the core with the register file's
+values: after ``rst_n`` alone the register file resends them, and after
+``presetn`` alone it sends its reset values once.
+
+Status handshake
+^^^^^^^^^^^^^^^^
+
+Status returns by the same handshake in the other direction. When idle, the
+core loads its status data register with the counters and the events seen
+since the last load, clears those events and raises its request. The APB side
+captures on the rising edge of the synchronized request, ORs the events into
+the sticky ``STATUS`` bits, copies the counters and acknowledges. The status
+data register has no reset and is loaded only when the core sees the
+acknowledge low, so a core reset never changes it while the APB side may be
+capturing it. The acknowledge synchronizer in the core has no reset either,
+and ``rst_n`` lasts at least 4 ``pclk`` periods, so when the core leaves reset
+it sees the true acknowledge of any transfer in progress and waits for it to
+fall.
+
+Clock gating and scan
+---------------------
+
+Clock gates sit behind a wrapper that holds an ASAP7 ICG cell with its test
+enable on ``scan_en``. They gate the lane's staging entries (each written
+only when it receives a beat), the pass-two pipeline, the plane-row stager,
+and the top's bank-writer FIFOs and feed output stages, all of which hold
+their value in most cycles.
+
+Scan chains stay inside one clock domain, so no lockup latch is needed, and
+hold at most 2,000 flops each. Each lane has six chains, the top's ``clk``
+registers seven and the ``pclk`` registers one, 32 in all. No chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL of both
+levels, with outputs tied low until the chains are stitched, and a lane's
+chains go straight to top-level scan ports.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.5:1, long side east-west. The four lanes
+stand in one row across its middle, lane 0 at the west, with channels of at
+most 12 um. A north strip holds the ingress register, the distributor and, at
+its centre, the scale merge. A south strip holds the bank writer, the sixteen
+banks in four groups with group g below lane g, the feed and the sideband,
+whose registers sit at the south-east corner. The APB and reset logic sit at
+the west end. Pins are ``ing_*`` and ``clk`` on the north edge, ``feed_*`` on
+the south edge, ``sb_*`` at the east end of the south edge, and ``apb_*``,
+``pclk``, ``presetn``, ``rst_n``, ``scan_*`` and ``test_mode`` on the west
+edge.
+
+A lane holds about 7,500 scan flops (staging 2,560, stager 3,584, boundary
+registers about 1,500), about 3,900 um2 of cells beside 1,444 um2 of SRAM
+(four 16.7 x 21.6 um macros, pins on their west edge). At 54% utilization it
+needs about 9,900 um2, about 66 x 151 um. Its SRAMs stand in a column along
+its south half, pins facing the logic, with the staging and pass one to the
+north and the extraction units and stager between the SRAMs and the south
+edge. The lane's pins are ``in_*``, ``pmax_*`` and ``scale_*`` on its north
+edge, about 1,240 of them on 66 um, alternating between M3 and M5, and
+``pr_*`` and ``rs_*`` on its south edge. Clock, reset, scan and ``stat_`` pins
+sit near the middle of the north edge. Lanes route on M1 to M5 and expose
+their power pins on M5.
+
+The banks are 8.4 x 33.6 um with pins on their west edge, each with a pin
+channel on that side that keeps room for hold buffers on the banks' 1,300
+inputs. The die comes to about 310 x 220 um. The top routes to M7, with a
+third of the M7 tracks left free in evenly spaced vertical bands for the
+chip's operand buses. The buses between the strips and the lanes run on M6
+and M7 over the lanes, and the merge's buses take M6 over lanes 1 and 2.
+
+The lane's grid is M1 and M2 rails with M5 straps. The top's grid has M6 and
+M7 straps that reach the lanes' M5 pins, M1 and M2 rails with M5 straps over
+both strips, and an M4 to M5 grid over the banks, whose supply pins are on M4.
+The static drop budget is 3% a rail, 1.5% inside the lane and 1.5% in the
+top, with 1.2 mW per lane SRAM and 2.0 mW per bank.
+
+Estimates
+---------
+
+The plan's estimates are 20,000 cells a lane and 15,000 at the top, the top
+figure before hold buffering of the bank inputs, which can add several
+thousand buffers. The first synthesis of each level corrects them.
