@@ -211,8 +211,8 @@ when the scale queue has a slot for it (four tiles).
 APB
 ---
 
-The APB port is an APB3 completer with no wait states. In the access phase
-``apb_pready`` is high in the first cycle, and ``apb_prdata`` and
+The APB port is an APB3 completer with no wait states outside reset. In the
+access phase ``apb_pready`` is high in the first cycle, and ``apb_prdata`` and
 ``apb_pslverr`` are valid with it. ``apb_pready`` is low at all other times.
 Addresses are byte addresses of 32-bit registers. An address that is not in
 the table below, or has ``apb_paddr[1:0]`` other than 0, completes with
@@ -267,8 +267,8 @@ Resets
 Each domain has its own reset. Both reset pins are sampled as data by a
 three-stage synchronizer in their own clock, so assertion and release are
 both synchronous. Let rst_n be sampled low first at ``clk`` edge k. The port
-ready and credit registers of the core (``ing_ready``, the lanes' credits)
-are cleared at edge k+2, and the rest of the core logic is reset from edge
+ready and credit registers of the core (``ing_ready``, the top's credit
+counters for the lanes) are cleared at edge k+2, and the rest of the core logic is reset from edge
 k+3. A beat accepted up to edge k+2 is discarded with the rest of the core's
 contents. On release, with rst_n sampled high first at edge r, the core logic
 runs from edge r+3 and ``ing_ready`` cannot rise before edge r+3. The lanes
@@ -287,7 +287,8 @@ are reset by a register of the top and follow the top's logic one cycle late.
        counters, core events, and the core's configuration copy, which
        returns to the reset values and is then loaded again from ``CTRL``.
        ``feed_valid`` and ``sb_valid`` go low. ``ing_ready`` stays low until
-       the configuration has arrived.
+       the configuration has arrived. ``TILES_IN`` and ``TILES_OUT`` read 0
+       from the next status transfer on.
      - ``CTRL`` and the APB-side ``STATUS`` bits. SRAM contents, which are
        never read before they are written again.
    * - ``presetn`` alone

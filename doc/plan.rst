@@ -30,7 +30,7 @@ The aligned value of a non-special element is
 
 truncation toward zero of the magnitude. S - E is at least 0. A shift of 53
 or more gives T = 0, so the shifter clamps the shift at 63. Because m < 2^53,
-|T| < 2^53.
+``|T| < 2^53``.
 
 T is written as seven signed digits d0 to d6 with
 
@@ -42,7 +42,7 @@ carry c6 = 0, byte k of U (u6 the lowest, u0 the highest) and
 v = uk + ck (uk unsigned for k >= 1), the digit is dk = v - 256 and the carry
 into the next byte is 1 when v >= 128, else dk = v and the carry is 0. The top
 digit is d0 = u0 + c0 with u0 read as a signed byte. Seven such digits span
--0x80808080808080 to 0x7F7F7F7F7F7F7F, and since |T| < 2^53 the top digit
+-0x80808080808080 to 0x7F7F7F7F7F7F7F, and since ``|T| < 2^53`` the top digit
 lies in -32 to 32. A special element gives seven zero digits, and so does any
 element whose T is 0. Digit dk forms plane k, so plane 0 is the most
 significant.
@@ -117,7 +117,8 @@ Pass one and scale sets
 
 Pass one works on each beat in the cycle after it is registered at the lane
 input. It keeps the running maximum of the current row and one running
-partial maximum per column, all starting at 1 with each tile. A row's maximum
+partial maximum per column, all starting at 1 with each tile. These working
+registers are separate from the pending registers and the scale sets. A row's maximum
 is final with its fourth beat; the lane's eight row maxima are final with its
 last beat and are sent on ``rs_`` for the sideband. The column partials are
 final one cycle after the last beat and are sent on ``pmax_``.
@@ -368,8 +369,9 @@ stand in one row across its middle, lane 0 at the west, with channels of at
 most 12 um. A north strip holds the ingress register, the distributor and, at
 its centre, the scale merge. A south strip holds the bank writer, the sixteen
 banks in four groups with group g below lane g, the feed and the sideband,
-whose registers sit at the south-east corner. The APB and reset logic sit at
-the west end. Pins are ``ing_*`` and ``clk`` on the north edge, ``feed_*`` on
+whose registers sit at the south-east corner. The scale queue stays beside
+the merge, so only the 88-bit sideband beat crosses to the south-east. The
+APB and reset logic sit at the west end. Pins are ``ing_*`` and ``clk`` on the north edge, ``feed_*`` on
 the south edge, ``sb_*`` at the east end of the south edge, and ``apb_*``,
 ``pclk``, ``presetn``, ``rst_n``, ``scan_*`` and ``test_mode`` on the west
 edge.
@@ -398,6 +400,50 @@ M7 straps that reach the lanes' M5 pins, M1 and M2 rails with M5 straps over
 both strips, and an M4 to M5 grid over the banks, whose supply pins are on M4.
 The static drop budget is 3% a rail, 1.5% inside the lane and 1.5% in the
 top, with 1.2 mW per lane SRAM and 2.0 mW per bank.
+
+Boundaries and budgets
+----------------------
+
+Every signal that crosses a lane boundary is launched by a register and
+captured by a register, with one wire between them and no logic in the top.
+The lane's constraints give the outside 55% of the period at its inputs and
+60% at its outputs. Lanes return credits for staging entries and take credits
+for the bank writer's FIFO, so no ready signal crosses a lane boundary
+combinationally, and every top-level output leaves from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Budget
+     - Value
+   * - Clock uncertainty
+     - 27 ps setup, 8 ps hold
+   * - On-chip variation
+     - 5% early and late on cells and nets, 10% on the SRAMs, which have typical views only
+   * - Ingress ``ing_*``
+     - 409 ps in and out
+   * - Array feed ``feed_*``
+     - 364 ps in and out
+   * - Sideband ``sb_*``
+     - 409 ps in and out
+   * - APB ``apb_*``
+     - 4 ns
+   * - Clock tree
+     - Insertion at most 595 ps and skew at most 100 ps, flat from ``clk`` to every register and macro clock pin
+   * - Static IR drop
+     - 3% a rail in all, 1.5% inside the lane and 1.5% in the top
+   * - SLVT cells
+     - At most 35% of the cells
+   * - Scan shift
+     - 100 MHz, scan ports 40% of the period
+
+Flops and clock buffers are RVT; LVT and SLVT cells serve only timing repair.
+The late revision raises the ingress input delay to 500 ps and the feed output
+delay to 455 ps and moves the sideband to the east edge. The base is built for
+it: the ingress and feed registers sit at their pins with at least 100 ps of
+setup slack, the sideband registers sit at the south-east corner, and the east
+end of the south strip keeps room for buffers.
 
 Estimates
 ---------

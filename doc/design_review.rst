@@ -1,0 +1,170 @@
+Sculptor-OSU design review
+==========================
+
+The plan was reviewed before design work against the requirements alone. Each
+case was worked by hand through the plan step by step, covering area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that a concrete case shows are listed. Rows R1 to R11 come
+from that review. Rows S1 to S4 were found afterwards by reading the corrected
+plan, and nothing was run for them. The plan and the interface chapter were
+changed for every row, and the section that now holds each fix is named in
+parentheses.
+
+The last column names the testbench run (by its ``+test`` plusarg) or the flow
+run in which the case is exercised. It is not a result. Results are kept with
+the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Each lane kept one set of row maxima and column scales. With two B
+       tiles at full rate, the scales of tile n+1 are registered at cycle 132
+       while column 31 of tile n is still being aligned. When pass two trails
+       by a tile (B then A), row m of tile n+1 overwrites the maximum that
+       tile n is using. With
+       ``feed_ready`` low, the rest of a tile is aligned to the next tile's
+       scales.
+     - serious
+     - Two scale sets per lane, one per store buffer and selected by the
+       buffer bit, which ``scale_buf`` carries (plan, Pass one and scale
+       sets).
+     - ``test=r1``, a B,B,A,A,B stream with maxima that differ from tile to
+       tile, at full rate and with ``feed_ready`` held low
+   * - R2
+     - Four ingress staging entries. A lane drains a row at exactly two
+       elements a cycle, so a credit loop of 5 or 6 cycles stretches every
+       row to 17 or 18 cycles and a tile to as much as 144 cycles.
+     - serious
+     - Five entries, elements taken from any pending beat and buffers
+       released row by row. The rule 4N >= 12 + s + c is stated with s = 3
+       and c = 3 (plan, Credit loops and throughput).
+     - ``test=workload`` (``FIGURE cycles_per_tile`` at most 136),
+       ``test=all_a``, ``test=all_b``
+   * - R3
+     - Two plane-row FIFO entries per lane. With a 5-cycle credit loop a lane
+       can send 0.4 plane rows a cycle against the 7 in 16 it needs, so a tile
+       takes at least 140 cycles.
+     - serious
+     - Three entries. The rule F/R >= 7/16 is stated with R = 5 (plan, Credit
+       loops and throughput).
+     - ``test=workload``, ``test=all_a``, ``test=all_b``, and ``test=kinds``
+       for lanes meeting on banks
+   * - R4
+     - Asynchronous reset assertion. If ``rst_n`` falls 200 ps before an edge
+       with ``ing_valid`` and ``ing_ready`` high, the source counts the beat
+       as taken while the input register resets at that edge. ``presetn``
+       during an APB access fails the same way.
+     - serious
+     - Three-stage synchronizers that take both edges synchronously. Port
+       ready and credit registers are cleared from stage 2 and the logic from
+       stage 3 (plan, Clocks and resets).
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``
+   * - R5
+     - Toggle handshake for configuration. The outcome of a reset depended on
+       the parity of earlier ``CTRL`` writes. ``rst_n`` alone after an even
+       number left the core on its reset values with nothing resent, and
+       ``presetn`` alone after an odd number made the core take the reset
+       values as an unrequested transfer in mid-traffic.
+     - serious
+     - Four-phase level handshake in which the core captures on a rising
+       request only. A core reset raises a configuration-wanted level, and
+       the APB side then resends every register (plan, Configuration
+       handshake).
+     - ``test=reset_core`` and ``test=reset_apb``, after odd and even numbers
+       of writes and in each cycle of a handshake
+   * - R6
+     - About 1,240 lane pins on the 66 um north edge against about 1,280 free
+       M5 tracks, and about 1,570 nets crossing the north strip beside the
+       merge against about 1,830 horizontal tracks.
+     - serious
+     - North-edge pins alternate between M3 and M5, and the merge's buses
+       take M6 over lanes 1 and 2 (plan, Floorplan).
+     - Top global route on the first floorplan, with its overflow and
+       congestion picture
+   * - R7
+     - The top grid had only M6 and M7 straps, so neither the banks (supply
+       pins on M4) nor the cells of the strips could reach it.
+     - serious
+     - M1 and M2 rails with M5 straps over both strips, and an M4 to M5 grid
+       over the banks (plan, Floorplan).
+     - Top placement, with ``signoff run --early``
+   * - R8
+     - About 7,500 scan flops at 0.3645 um2 leave too little of the planned
+       3,400 um2 for the lane's other 12,000 cells. A 66 x 136 um lane would
+       start near 58% instead of 54%.
+     - serious
+     - Lane sized from its flop count to about 66 x 151 um and the die to
+       about 310 x 220 um, to be corrected at the first synthesis (plan,
+       Floorplan).
+     - Lane placement and the utilization check (54% at start)
+   * - R9
+     - The digit range was given as abs(T) < 2^55, but seven digits in -128
+       to 127 only span -0x80808080808080 to 0x7F7F7F7F7F7F7F. No input
+       fails, because abs(T) < 2^53.
+     - minor
+     - Range corrected. The bound abs(T) < 2^53 gives abs(d0) <= 32 (plan,
+       Tile format and arithmetic).
+     - ``test=special`` (shift of 0, abs(d0) = 32)
+   * - R10
+     - The top estimate of 15,000 cells leaves out hold buffers on the banks'
+       1,300 inputs (50 ps hold), which can add several thousand cells.
+     - minor
+     - Stated in the estimate, and the bank pin channels keep room for the
+       buffers (plan, Floorplan and Estimates).
+     - Top placement, with cell counts after synthesis and after routing
+   * - R11
+     - With whole-buffer release, lane 0 cannot write the first row of B tile
+       n+1 until the last read of tile n-1, which costs a few cycles a tile.
+     - minor
+     - Buffers released row by row, together with R2 (plan, Lane store).
+     - ``test=all_b``
+   * - S1
+     - Pass one of tile n+2 overwrote the scales that pass two of tile n
+       still used. With ``feed_ready`` held low, tiles 0 and 1 fill both bank
+       buffers and tile 2 stops in pass two. Rows of tile 4 then enter
+       staging and pass one updates scale set 0.
+     - serious
+     - Pending registers. A set is loaded only after the last element of its
+       previous tile has passed extraction stage 1 (plan, Pass one and scale
+       sets).
+     - ``test=r1`` with ``feed_ready`` held low
+   * - S2
+     - A stalled sideband lost scales, because nothing held back later tiles.
+       The case is ``sb_ready`` low for 1,000 cycles with the feed running.
+     - serious
+     - Scale queue of four tiles. The distributor reserves a slot before a
+       tile's first beat, and the slot is freed when the tile's fourth
+       sideband beat is taken (plan, Scale queue and sideband).
+     - ``test=stress``, with its 1,000-cycle stretch of ``sb_ready`` low
+   * - S3
+     - After ``presetn`` alone the core kept running on its old
+       configuration while APB read the reset values.
+     - serious
+     - After ``presetn`` is released the APB side sends its values, the reset
+       values, to the core once (plan, Configuration handshake).
+     - ``test=reset_apb``
+   * - S4
+     - A core reset could change the status data while the ``pclk`` side was
+       capturing it.
+     - serious
+     - The status data register has no reset and loads only while the
+       acknowledge is low. The core's acknowledge synchronizer has no reset,
+       and ``rst_n`` lasts at least 4 ``pclk`` periods (plan, Status
+       handshake, and interface, Resets).
+     - ``test=reset_core`` during status transfers, ``test=reset_both``
+
+Cases that were worked and showed no fault include the lane store and bank
+maps, the K order shared by A and B tiles, the six-cycle scale round trip, the
+feed's overwrite margin, the lane-boundary and port budgets (with room for the
+91 ps of the late revision), the IR split, the SLVT share and the depth of the
+extraction unit at SS.
+
+A later change to the architecture is reviewed the same way, and its rows are
+added to this table.
