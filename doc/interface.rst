@@ -318,8 +318,9 @@ Requests that meet
    * - Case
      - Outcome
    * - Two lanes' plane rows need the same bank in one cycle
-     - The lower lane number writes first; the other plane row waits in its
-       lane FIFO. Only lanes on tiles of different kinds can meet.
+     - Only lanes on tiles of different kinds, and so on adjacent tiles, can
+       meet. The plane row of the older tile writes first; the other waits in
+       its lane FIFO.
    * - A bank read and a bank write to the same address in one cycle
      - Cannot happen: the feed reads a bank buffer only after the bank
        writer has finished it, and the writer does not write a buffer again

@@ -106,7 +106,8 @@ array words, and the sideband sends the scales.
      - Sixteen two-port 128x64 SRAMs with byte write masks
    * - feed
      - top
-     - Read scheduler, sub-word select, output register and skid buffer
+     - Read scheduler, sub-word select, output register and a three-entry
+       FIFO (four words of storage for a four-cycle issue loop)
    * - APB and crossings
      - top
      - Register file in the ``pclk`` domain, configuration and status
@@ -196,8 +197,9 @@ words, 112 are used. An A plane row of lane j (line L, L mod 4 = j) fills the
 four banks of group j. A B plane row of lane j (lines L to L+3) writes bank
 4i + ((j+i) mod 4) for i = 0 to 3, one in each group. Lanes working on tiles
 of one kind therefore never meet on a bank. An A and a B plane row always
-meet on one bank, and the bank writer then serves the lower lane number
-first.
+meet on one bank. Two lanes then hold plane rows of adjacent tiles, and the
+bank writer serves the plane row of the older tile first, because the feed
+waits for the older bank buffer. The other plane row waits in its lane FIFO.
 
 Feed word w of plane p reads lines 2w and 2w+1, which lie in eight distinct
 banks at address 64t + 8p + w/2, and rotates the sub-words into place. A tile
@@ -258,18 +260,33 @@ SRAM write) and c = 3 (credit register, counter, launch register).
 
 A lane sends seven plane rows every 16 cycles, so a FIFO of F entries with a
 credit loop of R cycles needs F/R >= 7/16. Three entries cover R up to 6; the
-design has R = 5 (``pr_`` register, FIFO entry, bank write, credit register,
-lane counter).
+design has R = 4 (``pr_`` register, FIFO entry, bank write with the credit
+register, lane counter).
+
+The stager's two group buffers form a third loop. A group of 32 elements
+takes 16 cycles to read, 6 cycles to pass the read and the extraction
+pipeline, and 11 cycles to leave on ``pr_`` with three credits and R = 4.
+Its release returns the group credit in the cycle it arrives, 32 cycles after
+the group started, which is exactly two groups. Any added cycle in this loop
+costs about 4 cycles a tile, so the SRAM read data goes into extraction stage
+1 without a register.
 
 The steady state is one tile per 128 cycles, set by the ingress (128 beats)
 and by the lane store alike (256 writes and 256 reads on four single-port
 SRAMs). A B tile can lose up to its six-cycle round trip in the lane that
 finishes last, so a mixed A/B stream is expected between 128 and 134 cycles a
 tile. The target is 136, measured by the bench over at least 32 tiles in
-steady state. Bank conflicts cost a cycle of a lane's FIFO near kind changes,
-which the FIFO hides. ``EXTRACT_UNITS`` sets the read rate: one unit halves it
-and misses the target, and a third unit adds no steady-state rate because
-the store delivers two reads a cycle on average.
+steady state. Near a kind change the lanes still on the older tile win every
+bank conflict, so the feed's buffer completes on time and the FIFOs absorb
+the delay of the newer tile's plane rows. With the lower lane first instead,
+the older tile's lanes 2 and 3 were held back and the mixed bench workload
+took 135.17 cycles a tile. ``EXTRACT_UNITS`` sets the read rate: one unit
+halves it (256 cycles a tile) and misses the target. A third unit adds no
+steady-state rate because the store delivers two reads a cycle on average,
+and with reads served first it leaves one SRAM for writes while three reads
+run, so the staging fills and the rate drops to about 131 cycles a tile.
+``EXTRACT_UNITS`` is therefore 2, which is also the count nearest the
+20,000-cell lane estimate.
 
 Clocks and resets
 -----------------
@@ -316,7 +333,9 @@ core synchronizes the request (two stages), captures the data on the rising
 edge of the synchronized request only, and raises its acknowledge. The APB
 side drops the request on the synchronized acknowledge, and the core drops
 the acknowledge when it sees the request low. The data register is held
-stable from the load until the acknowledge falls. A ``pclk`` reset drops the
+stable from the load until the acknowledge falls. It has no reset, so a
+``pclk`` reset cannot change it while the core captures it, and it is loaded
+before every rise of the request. A ``pclk`` reset drops the
 request but never starts a transfer, because the core only captures on a
 rising request.
 
@@ -349,10 +368,13 @@ Clock gating and scan
 ---------------------
 
 Clock gates sit behind a wrapper that holds an ASAP7 ICG cell with its test
-enable on ``scan_en``. They gate the lane's staging entries (each written
-only when it receives a beat), the pass-two pipeline, the plane-row stager,
-and the top's bank-writer FIFOs and feed output stages, all of which hold
-their value in most cycles.
+enable on ``scan_en``. They gate the lane's input register and staging
+entries (each written only when it receives a beat), the pass-two pipeline,
+the plane-row stager, and in the top the ingress register and skid buffer,
+the lane output registers, the merge capture and scale registers, the scale
+queue slots, the sideband register, the bank-writer FIFOs and the feed
+output stages. All of these hold their value in most cycles, and the gates
+replace the hold multiplexers of their bits.
 
 Scan chains stay inside one clock domain, so no lockup latch is needed, and
 hold at most 2,000 flops each. Each lane has six chains, the top's ``clk``
@@ -448,6 +470,13 @@ end of the south strip keeps room for buffers.
 Estimates
 ---------
 
-The plan's estimates are 20,000 cells a lane and 15,000 at the top, the top
+The plan's estimates were 20,000 cells a lane and 15,000 at the top, the top
 figure before hold buffering of the bank inputs, which can add several
-thousand buffers. The first synthesis of each level corrects them.
+thousand buffers. The first mapping of the RTL to ASAP7 gave about 24,800
+cells and 9,300 flops a lane, and about 35,400 cells and 13,600 flops at the
+top (lane and SRAMs as black boxes). The estimates left out the scale sets,
+the pending registers, the extraction pipelines, the merge capture registers,
+the scale queue and the bank write registers. The corrected estimates are
+25,000 cells a lane and 36,000 at the top before hold buffering, about
+136,000 cells in all. The figures of each flow run are kept in the run
+records.

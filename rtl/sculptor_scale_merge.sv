@@ -1,0 +1,166 @@
+module sculptor_scale_merge
+  import sculptor_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         logic_rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         pmax_valid [LANES],
+  input  logic [32*SCALE_BITS-1:0]     pmax_data [LANES],
+  input  logic                         rs_valid [LANES],
+  input  logic [8*SCALE_BITS-1:0]      rs_data [LANES],
+
+  input  logic [SCALE_QUEUE_TILES-1:0] slot_kind,
+
+  output logic                         scale_valid,
+  output logic [32*SCALE_BITS-1:0]     scale_data,
+  output logic                         scale_buf,
+
+  output logic                         column_fill,
+  output logic [1:0]                   column_slot,
+  output logic [32*SCALE_BITS-1:0]     column_scales,
+  output logic                         row_fill,
+  output logic [1:0]                   row_slot,
+  output logic [32*SCALE_BITS-1:0]     row_scales
+);
+
+  // capture registers
+  logic [32*SCALE_BITS-1:0] pmax_captured [LANES];
+  logic [8*SCALE_BITS-1:0]  rs_captured [LANES];
+  logic [LANES-1:0]         pmax_seen_q;
+  logic [LANES-1:0]         rs_seen_q;
+  logic                     pmax_done;
+  logic                     rs_done;
+
+  assign pmax_done = &pmax_seen_q;
+  assign rs_done = &rs_seen_q;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_capture
+    logic                     pmax_clk;
+    logic                     rs_clk;
+    logic [32*SCALE_BITS-1:0] pmax_lane_q;
+    logic [8*SCALE_BITS-1:0]  rs_lane_q;
+
+    sculptor_clock_gate u_pmax_gate (
+      .clk      (clk),
+      .enable   (pmax_valid[j]),
+      .scan_en  (scan_en),
+      .gated_clk(pmax_clk)
+    );
+
+    sculptor_clock_gate u_rs_gate (
+      .clk      (clk),
+      .enable   (rs_valid[j]),
+      .scan_en  (scan_en),
+      .gated_clk(rs_clk)
+    );
+
+    always_ff @(posedge pmax_clk) begin
+      pmax_lane_q <= pmax_data[j];
+    end
+
+    always_ff @(posedge rs_clk) begin
+      rs_lane_q <= rs_data[j];
+    end
+
+    assign pmax_captured[j] = pmax_lane_q;
+    assign rs_captured[j] = rs_lane_q;
+
+    always_ff @(posedge clk) begin
+      if (!logic_rst_n) begin
+        pmax_seen_q[j] <= 1'b0;
+        rs_seen_q[j] <= 1'b0;
+      end else begin
+        pmax_seen_q[j] <= pmax_valid[j] | (pmax_seen_q[j] & ~pmax_done);
+        rs_seen_q[j] <= rs_valid[j] | (rs_seen_q[j] & ~rs_done);
+      end
+    end
+
+    // a lane never reports its next tile before all four have reported this one
+    always_ff @(posedge clk) begin
+      if (logic_rst_n) begin
+        assert (!(pmax_valid[j] && pmax_seen_q[j] && !pmax_done));
+        assert (!(rs_valid[j] && rs_seen_q[j] && !rs_done));
+      end
+    end
+  end
+
+  // four-way column maximum
+  logic [32*SCALE_BITS-1:0] column_max;
+
+  for (genvar c = 0; c < 32; c++) begin : g_column
+    logic [SCALE_BITS-1:0] lane0;
+    logic [SCALE_BITS-1:0] lane1;
+    logic [SCALE_BITS-1:0] lane2;
+    logic [SCALE_BITS-1:0] lane3;
+    logic [SCALE_BITS-1:0] low_pair;
+    logic [SCALE_BITS-1:0] high_pair;
+
+    assign lane0 = pmax_captured[0][SCALE_BITS*c +: SCALE_BITS];
+    assign lane1 = pmax_captured[1][SCALE_BITS*c +: SCALE_BITS];
+    assign lane2 = pmax_captured[2][SCALE_BITS*c +: SCALE_BITS];
+    assign lane3 = pmax_captured[3][SCALE_BITS*c +: SCALE_BITS];
+    assign low_pair = (lane0 > lane1) ? lane0 : lane1;
+    assign high_pair = (lane2 > lane3) ? lane2 : lane3;
+    assign column_max[SCALE_BITS*c +: SCALE_BITS] = (low_pair > high_pair) ? low_pair : high_pair;
+  end
+
+  // column scales to the lanes
+  // every tile advances the slot so that it stays equal to the tile number
+  // modulo four, and only B tiles drive scale_valid
+  logic [1:0] pmax_slot_q;
+  logic       column_tile;
+
+  assign column_tile = pmax_done & (slot_kind[pmax_slot_q] == KIND_B);
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      pmax_slot_q <= '0;
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= column_tile;
+      if (pmax_done) begin
+        pmax_slot_q <= pmax_slot_q + 2'd1;
+      end
+    end
+  end
+
+  logic scale_clk;
+
+  sculptor_clock_gate u_scale_gate (
+    .clk      (clk),
+    .enable   (column_tile),
+    .scan_en  (scan_en),
+    .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_data <= column_max;
+    scale_buf <= pmax_slot_q[0];
+    column_slot <= pmax_slot_q;
+  end
+
+  assign column_fill = scale_valid;
+  assign column_scales = scale_data;
+
+  // row scales of A tiles
+  logic [1:0] rs_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      rs_slot_q <= '0;
+    end else if (rs_done) begin
+      rs_slot_q <= rs_slot_q + 2'd1;
+    end
+  end
+
+  assign row_fill = rs_done & (slot_kind[rs_slot_q] == KIND_A);
+  assign row_slot = rs_slot_q;
+
+  for (genvar m = 0; m < LANE_ROWS; m++) begin : g_row
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+      assign row_scales[SCALE_BITS*(4*m+j) +: SCALE_BITS] = rs_captured[j][SCALE_BITS*m +: SCALE_BITS];
+    end
+  end
+
+endmodule
