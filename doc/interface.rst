@@ -273,6 +273,10 @@ k+3. A beat accepted up to edge k+2 is discarded with the rest of the core's
 contents. On release, with rst_n sampled high first at edge r, the core logic
 runs from edge r+3 and ``ing_ready`` cannot rise before edge r+3. The lanes
 are reset by a register of the top and follow the top's logic one cycle late.
+``feed_valid`` and ``sb_valid`` are low from edge k+3; a word or beat taken
+up to edge k+3 belongs to the discarded tiles. The block counts ingress beats
+from the end of reset, so a source restarts at a tile boundary after a core
+reset.
 ``presetn`` acts the same way on the ``pclk`` side and ``apb_pready``.
 
 .. list-table::
@@ -302,7 +306,7 @@ are reset by a register of the top and follow the top's logic one cycle late.
      - SRAM contents.
 
 Minimum reset length: ``rst_n`` must stay low for at least 4 ``pclk``
-periods and at least 8 ``clk`` periods (44 ``clk`` cycles at the nominal
+periods and at least 8 ``clk`` periods (45 ``clk`` cycles at the nominal
 clocks); ``presetn`` for at least 4 ``pclk`` periods. Both clocks must run
 during a reset. No port accepts a transfer while the logic behind it is in
 reset: an APB access in progress during ``presetn`` completes only after the

@@ -17,3 +17,7 @@ sdc = ["constraints/sculptor_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sculptor_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
