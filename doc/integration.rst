@@ -156,7 +156,7 @@ time. Both clocks must run during a reset.
      - After release
    * - ``rst_n``
      - ``clk``
-     - 8 ``clk`` periods and 4 ``pclk`` periods (44 ``clk`` cycles at the
+     - 8 ``clk`` periods and 4 ``pclk`` periods (45 ``clk`` cycles at the
        nominal clocks)
      - ``ing_ready`` stays low until the core has received ``CTRL`` again
    * - ``presetn``

@@ -398,21 +398,27 @@ the south edge, ``sb_*`` at the east end of the south edge, and ``apb_*``,
 ``pclk``, ``presetn``, ``rst_n``, ``scan_*`` and ``test_mode`` on the west
 edge.
 
-A lane holds about 7,500 scan flops (staging 2,560, stager 3,584, boundary
-registers about 1,500), about 3,900 um2 of cells beside 1,444 um2 of SRAM
-(four 16.7 x 21.6 um macros, pins on their west edge). At 54% utilization it
-needs about 9,900 um2, about 66 x 151 um. Its SRAMs stand in a column along
-its south half, pins facing the logic, with the staging and pass one to the
-north and the extraction units and stager between the SRAMs and the south
-edge. The lane's pins are ``in_*``, ``pmax_*`` and ``scale_*`` on its north
-edge, about 1,240 of them on 66 um, alternating between M3 and M5, and
-``pr_*`` and ``rs_*`` on its south edge. Clock, reset, scan and ``stat_`` pins
+The first synthesis sets the sizes. A lane holds about 9,400 scan flops and
+31,700 cells, about 5,500 um2 of cells after the scan swap beside 1,376 um2
+of SRAM (four 16.72 x 21.6 um macros, pins on their west edge). At 54%
+utilization it needs about 12,800 um2 of core. The outline takes 1.5:1 from
+the lane's shape, because the four lanes set the die's width and height. With
+lanes of 78 x 172 um, channels of 10 um and the strips below, the die is
+360 x 240 um. The north strip is 24 um tall and holds about 5,000 flops of
+ingress, distributor, merge and scale queue. The south strip is 44 um tall,
+enough for the 33.6 um banks with rows above and below them. The lane's SRAMs
+stand in a column on its east side, pins facing west toward the logic, with
+the staging and pass one to the north and the extraction units and stager
+between the SRAMs and the south edge. The lane's pins are ``in_*``,
+``pmax_*`` and ``scale_*`` on its north edge, about 1,240 of them on 78 um,
+alternating between M3 and M5, and ``pr_*`` and ``rs_*`` on its south edge.
+Clock, reset, scan and ``stat_`` pins
 sit near the middle of the north edge. Lanes route on M1 to M5 and expose
 their power pins on M5.
 
 The banks are 8.4 x 33.6 um with pins on their west edge, each with a pin
 channel on that side that keeps room for hold buffers on the banks' 1,300
-inputs. The die comes to about 310 x 220 um. The top routes to M7, with a
+inputs. The top routes to M7, with a
 third of the M7 tracks left free in evenly spaced vertical bands for the
 chip's operand buses. The buses between the strips and the lanes run on M6
 and M7 over the lanes, and the merge's buses take M6 over lanes 1 and 2.

@@ -2,9 +2,9 @@ include = "signoff/sculptor_lane.limits.toml"
 design = "designs/sculptor_lane.json"
 
 [files]
-synth = "build/lane/synth/1_2_yosys.v"
-odb = "build/lane/final/6_final.odb"
-gds = "build/lane/final/6_final.gds"
+synth = "build/lane/results/1_2_yosys.v"
+odb = "build/lane/results/6_final.odb"
+gds = "build/lane/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -21,3 +21,20 @@ sdc = ["constraints/sculptor_lane.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The lane's own boundary rule: the top takes 55% of the period ahead of an input and 60% after an output.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 60.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched by location in the layout"

@@ -19,6 +19,8 @@ module sculptor_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam int STATUS_PCLK_LIMIT = 16;
   localparam real THROUGHPUT_TARGET = 136.0;
+  localparam int S1_FIRST = 92;
+  localparam int S1_LAST = 147;
 
   // stimulus from the test process is driven a little after the clock edge,
   // because Verilator executes non-blocking assignments in initial blocks as
@@ -710,6 +712,68 @@ module sculptor_tb;
       clk_cycles(200 + $urandom_range(500));
       feed_hold = 1'b0;
       clk_cycles(20 + $urandom_range(200));
+    end
+
+    test_s1();
+  endtask
+
+  // review case S1: the feed stops near the end of pass two of tile n while
+  // tile n+2, of the same kind and with other maxima, waits at ingress
+  function automatic bit scales_differ(int first, int second, int from, int to);
+    logic [87:0] beat_first;
+    logic [87:0] beat_second;
+    for (int i = from; i <= to; i++) begin
+      beat_first = tile_scales[first*SCALE_BEATS + i/8];
+      beat_second = tile_scales[second*SCALE_BEATS + i/8];
+      if (beat_first[11*(i%8) +: 11] == beat_second[11*(i%8) +: 11]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_s1();
+    int tiles[5];
+    int tries;
+    int count;
+    int first;
+    int last;
+    if (!$value$plusargs("s1_first=%d", first)) begin
+      first = S1_FIRST;
+    end
+    if (!$value$plusargs("s1_last=%d", last)) begin
+      last = S1_LAST;
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        full_rate();
+        foreach (tiles[n]) begin
+          tiles[n] = pick(kind);
+        end
+
+        // the last two groups of every lane must see other scales in tile n+2
+        tries = 0;
+        while (!scales_differ(tiles[1], tiles[3], 24, 31)) begin
+          tiles[3] = pick(kind);
+          tries++;
+          if (tries > 200) begin
+            fail("no tile pair with distinct scales for S1");
+            finish_run();
+          end
+        end
+        foreach (tiles[n]) begin
+          send(tiles[n]);
+        end
+
+        // offsets count from the last beat of tile n
+        count = tile_in_edge.size();
+        wait (tile_in_edge.size() >= count + 2);
+        clk_cycles(offset);
+        feed_hold = 1'b1;
+        clk_cycles(300);
+        feed_hold = 1'b0;
+        drain();
+      end
     end
   endtask
 

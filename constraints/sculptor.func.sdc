@@ -1,0 +1,62 @@
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional mode
+# Sign-off holds the scan controls low. The flow leaves them free so that shift paths also get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source constraints/sculptor.environment.sdc
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+set core_period [get_property [get_clocks clk] period]
+set apb_period [get_property [get_clocks pclk] period]
+
+# ingress
+set_input_delay {*}$core_clock -max 409 [get_ports {ing_valid ing_data[*] ing_kind ing_last}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ing_valid ing_data[*] ing_kind ing_last}]
+set_output_delay {*}$core_clock -max 409 [get_ports ing_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports ing_ready]
+
+# array feed
+set_input_delay {*}$core_clock -max 364 [get_ports feed_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports feed_ready]
+set_output_delay {*}$core_clock -max 364 [get_ports {feed_valid feed_data[*] feed_kind feed_plane[*] feed_word[*] feed_last}]
+set_output_delay {*}$core_clock -min 0 [get_ports {feed_valid feed_data[*] feed_kind feed_plane[*] feed_word[*] feed_last}]
+
+# sideband
+set_input_delay {*}$core_clock -max 409 [get_ports sb_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports sb_ready]
+set_output_delay {*}$core_clock -max 409 [get_ports {sb_valid sb_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {sb_valid sb_data[*]}]
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_clock -max 4000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 4000 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# scan
+# Chains 0 to 30 run on clk and chain 31 on pclk.
+set core_scan_inputs [get_ports {scan_en test_mode}]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend core_scan_inputs [get_ports scan_in[$chain]]
+  lappend core_scan_outputs [get_ports scan_out[$chain]]
+}
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max [expr {0.4 * $apb_period}] [get_ports {scan_in[31]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$apb_clock -max [expr {0.4 * $apb_period}] [get_ports {scan_out[31]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[31]}]
+
+source constraints/sculptor.crossings.sdc

@@ -1,0 +1,53 @@
+export PLATFORM = asap7
+export DESIGN_NAME = sculptor_lane
+export DESIGN_NICKNAME = sculptor_lane
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(LANE_RTL))
+export SDC_FILE = $(PROJECT_DIR)/constraints/sculptor_lane.func.sdc
+export SCULPTOR_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# corners for repair
+# OpenSTA reads a Liberty file once per session, so the fast corner gets a renamed run-time copy of the SRAM view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_DIR)/build/kit/fakeram7_128x64_fast.lib
+
+# floorplan
+export DIE_AREA = 0 0 66.096 202.77
+export CORE_AREA = 1.08 1.08 65.016 201.69
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lane/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_DIR)/flow/lane/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+# Buffers that placement and repair insert are connected to the supplies at once.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.64
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl

@@ -1,0 +1,62 @@
+export PLATFORM = asap7
+export DESIGN_NAME = sculptor
+export DESIGN_NICKNAME = sculptor
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(TOP_RTL))
+export SDC_FILE = $(PROJECT_DIR)/constraints/sculptor.func.sdc
+export SCULPTOR_SDC = $(SDC_FILE)
+
+# The lane enters as its placed abstract. Its Liberty view makes synthesis keep it as a black box.
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/sculptor_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(LANE_VIEWS)/sculptor_lane_SS.lib
+export GDS_ALLOW_EMPTY = fake.* sculptor_lane
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_DIR)/build/kit/fakeregfile_128x64_fast.lib $(LANE_VIEWS)/sculptor_lane_FF.lib
+
+# floorplan
+# The outline follows the lane abstract's real size, so it is computed when make reads this file.
+export NORTH_STRIP = 24
+export SOUTH_STRIP = 44
+export END_BAND = 9
+export DIE_MARGIN = 1.08
+OUTLINE := $(shell tclsh $(PROJECT_DIR)/flow/top/outline.tcl $(LANE_VIEWS)/sculptor_lane.lef \
+  $(NORTH_STRIP) $(SOUTH_STRIP) 10 $(END_BAND) $(DIE_MARGIN))
+export DIE_AREA = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))
+export LANE_CHANNEL = $(word 5,$(OUTLINE))
+
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/top/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.stage* *_reset.stage*
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/top/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl

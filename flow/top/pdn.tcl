@@ -1,0 +1,49 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# reserved M7 bands
+# A third of the M7 tracks stays free for the chip's buses, as six evenly spaced vertical blockages.
+# The M7 straps below are placed between them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set band_count 6
+set band_pitch [expr {[$core dx] / double($band_count)}]
+set band_width [expr {$band_pitch / 3}]
+set m7 [[ord::get_db_tech] findLayer M7]
+for {set band 0} {$band < $band_count} {incr band} {
+  set x0 [expr {int([$core xMin] + $band * $band_pitch + $band_pitch / 3)}]
+  set x1 [expr {int($x0 + $band_width)}]
+  odb::dbObstruction_create $block $m7 $x0 [$die yMin] $x1 [$die yMax]
+}
+
+# rails and straps
+# M6 and M7 run over everything and reach the lanes' M5 pins. M5 straps serve the strips' cells.
+set strap_pitch [expr {$band_pitch / $dbu}]
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset [expr {$strap_pitch / 6}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Vias between M6 and M7 straps are spaced out, because the default array breaks the V6 spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# lanes
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells sculptor_lane -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# banks
+# The banks' supply pins are M4 bars, met by an M4 to M5 grid that joins the M6 straps.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
