@@ -134,7 +134,11 @@ the runs.
      - Pending registers. A set is loaded only after the last element of its
        previous tile has passed extraction stage 1 (plan, Pass one and scale
        sets).
-     - ``test=r1`` with ``feed_ready`` held low
+     - ``test=r1`` sweeps the drop of ``feed_ready`` over the end of tile
+       n's pass two. At the present stager and FIFO sizes the window cannot
+       be opened from the ports: with the load guard removed every run still
+       passed, and the pending scales never waited for their set. The guard
+       is kept, and no run exercises it.
    * - S2
      - A stalled sideband lost scales, because nothing held back later tiles.
        The case is ``sb_ready`` low for 1,000 cycles with the feed running.
@@ -159,6 +163,15 @@ the runs.
        and ``rst_n`` lasts at least 4 ``pclk`` periods (plan, Status
        handshake, and interface, Resets).
      - ``test=reset_core`` during status transfers, ``test=reset_both``
+   * - S5
+     - Bank conflicts served lower lane first. Near a kind change lanes 0
+       and 1 start the newer tile and win every conflict, so lanes 2 and 3
+       finish the older tile late and the feed waits for its buffer. The
+       mixed workload took 135.17 cycles a tile against the target of 136.
+     - serious
+     - The plane row of the older tile writes first (plan, Plane rows, K
+       order and bank map). The workload then takes 128 cycles a tile.
+     - ``test=workload``, ``test=kinds``
 
 Cases that were worked and showed no fault include the lane store and bank
 maps, the K order shared by A and B tiles, the six-cycle scale round trip, the

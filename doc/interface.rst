@@ -184,7 +184,8 @@ Array feed
 Each tile yields 112 words: planes 0 to 6 in order, and in each plane words 0
 to 15 in order. Tiles leave in the order in which they arrived.
 ``feed_kind``, ``feed_plane``, ``feed_word`` and ``feed_last`` qualify the
-word on ``feed_data``.
+word on ``feed_data``. They read 0 after a core reset until the first word,
+while ``feed_data`` is undefined until then.
 
 Word w of plane p holds line 2w in bits 255 to 0 and line 2w+1 in bits 511 to
 256. A line is 32 bytes, byte n in bits 8n+7 to 8n of the line. For an A tile

@@ -179,9 +179,20 @@ module sculptor_feed
 
   always_ff @(posedge out_clk) begin
     if (fifo_valid) begin
-      {feed_kind, feed_plane, feed_word, feed_last, feed_data} <= fifo_word;
+      feed_data <= fifo_word[BEAT_BITS-1:0];
     end else begin
-      {feed_kind, feed_plane, feed_word, feed_last, feed_data} <= {data_tag_q, read_word_data};
+      feed_data <= read_word_data;
+    end
+  end
+
+  // tags are control outputs, so they leave reset known
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      {feed_kind, feed_plane, feed_word, feed_last} <= '0;
+    end else if (load && fifo_valid) begin
+      {feed_kind, feed_plane, feed_word, feed_last} <= fifo_word[WORD_BITS-1:BEAT_BITS];
+    end else if (load && data_valid_q) begin
+      {feed_kind, feed_plane, feed_word, feed_last} <= data_tag_q;
     end
   end
 

@@ -1,13 +1,15 @@
-# Holds a lane or top database and the flow's settings to the floorplan and scan targets.
-# Environment: CHECK_LEVEL (lane or top), CHECK_ODB or CHECK_DEF with CHECK_LEFS, MAX_ROUTING_LAYER,
-# MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y as the flow sets them, CHECK_CHAINS=1 once chains are stitched.
 proc double {value} {
   return [expr {double($value)}]
 }
 
 set level $::env(CHECK_LEVEL)
 if {[info exists ::env(CHECK_DEF)]} {
-  foreach lef $::env(CHECK_LEFS) {
+  if {[info exists ::env(CHECK_LEFS)]} {
+    set lefs $::env(CHECK_LEFS)
+  } else {
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  }
+  foreach lef $lefs {
     read_lef $lef
   }
   read_def $::env(CHECK_DEF)

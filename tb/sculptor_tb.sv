@@ -941,6 +941,182 @@ module sculptor_tb;
     end
   endtask
 
+  // COUNT_ENABLE acts from the cycle in which the core receives it. The core
+  // receives a write between its start and the read that shows CONFIG_BUSY
+  // clear, so only tiles that end inside that window may count either way.
+  function automatic int counted(longint first, longint last, longint low[4], longint high[4], bit most);
+    if (most) begin
+      return int'((high[0] - first) + (high[2] - low[1]) + (last - low[3]));
+    end
+    return int'((low[0] - first) + (low[2] - high[1]) + (last - high[3]));
+  endfunction
+
+  task automatic test_count_enable();
+    logic [31:0] base_in;
+    logic [31:0] base_out;
+    logic [31:0] data;
+    longint in_first;
+    longint out_first;
+    longint in_low[4];
+    longint in_high[4];
+    longint out_low[4];
+    longint out_high[4];
+    int least;
+    int most;
+
+    drain();
+    pclk_cycles(STATUS_PCLK_LIMIT + 2);
+    apb_read(TILES_IN, base_in);
+    apb_read(TILES_OUT, base_out);
+    in_first = tiles_in_seen;
+    out_first = tiles_out_seen;
+
+    ingress_gap_pct = 5;
+    feed_ready_pct = 90;
+    for (int n = 0; n < 18; n++) begin
+      send(pick(n % 2));
+    end
+    for (int step = 0; step < 4; step++) begin
+      clk_cycles(250 + $urandom_range(200));
+      in_low[step] = tiles_in_seen;
+      out_low[step] = tiles_out_seen;
+      apb_write(CTRL, step % 2 == 0 ? 32'h1 : 32'h3);
+      wait_config();
+      in_high[step] = tiles_in_seen;
+      out_high[step] = tiles_out_seen;
+    end
+    drain();
+    full_rate();
+    pclk_cycles(STATUS_PCLK_LIMIT + 2);
+
+    apb_read(TILES_IN, data);
+    least = counted(in_first, tiles_in_seen, in_low, in_high, 1'b0);
+    most = counted(in_first, tiles_in_seen, in_low, in_high, 1'b1);
+    if (int'(data - base_in) < least || int'(data - base_in) > most) begin
+      fail($sformatf("TILES_IN rose by %0d over two COUNT_ENABLE pauses, want %0d to %0d", data - base_in, least, most));
+    end
+    apb_read(TILES_OUT, data);
+    least = counted(out_first, tiles_out_seen, out_low, out_high, 1'b0);
+    most = counted(out_first, tiles_out_seen, out_low, out_high, 1'b1);
+    if (int'(data - base_out) < least || int'(data - base_out) > most) begin
+      fail($sformatf("TILES_OUT rose by %0d over two COUNT_ENABLE pauses, want %0d to %0d", data - base_out, least, most));
+    end
+  endtask
+
+  // W1C meeting an event. Each trial repeats one scenario from both resets at
+  // the same clk and pclk phase, so the FORMAT event lands on the same pclk
+  // edge E every time. A read that completes at edge c returns the value held
+  // after edge c-2, because apb_prdata is registered at the edge that starts
+  // the access phase. A W1C that completes at edge c therefore leaves FORMAT
+  // set for c <= E (c = E is the meeting) and clear for c = E+1.
+  longint phase_repeat_ps;
+
+  function automatic longint common_multiple(longint a, longint b);
+    longint x;
+    longint y;
+    longint t;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      t = x % y;
+      x = y;
+      y = t;
+    end
+    return a / x * b;
+  endfunction
+
+  // returns the completion edge of the access, counted from the tile's send
+  task automatic format_trial(int tile, int edge_at, bit write, output bit seen, output longint done);
+    longint start;
+    logic [31:0] data;
+    bit error;
+    longint now_ps;
+    send_t flipped;
+
+    now_ps = longint'($realtime * 1000.0);
+    #((phase_repeat_ps - now_ps % phase_repeat_ps) / 1000.0);
+    fork
+      core_reset();
+      apb_reset();
+    join
+    full_rate();
+    wait_config();
+    @(posedge pclk);
+    start = pcycle;
+    flipped = item(tile);
+    flipped.flip_first = 64;
+    flipped.flip_last = 64;
+    send_queue.push_back(flipped);
+
+    // a read every third edge until the bit shows, or one access at edge_at
+    if (edge_at < 0) begin
+      seen = 1'b0;
+      while (!seen && pcycle - start < 400) begin
+        apb_access(1'b0, STATUS, 32'h0, data, error);
+        seen = data[1];
+      end
+    end else begin
+      while (pcycle < start + edge_at - 4) begin
+        @(posedge pclk);
+      end
+      apb_access(write, STATUS, STATUS_FORMAT, data, error);
+      seen = data[1];
+    end
+    done = pcycle - start;
+    drain();
+    if (write) begin
+      pclk_cycles(STATUS_PCLK_LIMIT + 2);
+      apb_read(STATUS, data);
+      seen = data[1];
+    end
+  endtask
+
+  task automatic test_w1c_meets_event();
+    int tile;
+    bit seen;
+    longint done;
+    longint first_seen;
+    longint event_edge;
+    bit want;
+
+    phase_repeat_ps = common_multiple(longint'(int'(period_ns * 1000.0)), 10000);
+    tile = pick(0);
+
+    // coarse, then one read per edge
+    format_trial(tile, -1, 1'b0, seen, first_seen);
+    if (!seen) begin
+      fail("FORMAT never showed in the W1C trials");
+      return;
+    end
+    event_edge = -1;
+    for (longint c = first_seen - 3; c <= first_seen; c++) begin
+      format_trial(tile, int'(c), 1'b0, seen, done);
+      if (done != c) begin
+        fail($sformatf("W1C trial read completed at edge %0d, planned %0d", done, c));
+      end
+      if (seen && event_edge < 0) begin
+        event_edge = c - 2;
+      end
+      if (!seen && event_edge >= 0) begin
+        fail($sformatf("FORMAT shown by the read at edge %0d but not by the one at edge %0d", event_edge + 2, c));
+      end
+    end
+    if (event_edge < 0) begin
+      fail("FORMAT landing edge not found in the W1C trials");
+      return;
+    end
+
+    for (longint c = event_edge - 1; c <= event_edge + 1; c++) begin
+      format_trial(tile, int'(c), 1'b1, seen, done);
+      want = c <= event_edge;
+      if (done != c || seen != want) begin
+        fail($sformatf("W1C of FORMAT completing at edge %0d, event at edge %0d: FORMAT reads %0d, want %0d",
+                       done, event_edge, seen, want));
+      end
+    end
+    apb_write(STATUS, STATUS_FORMAT);
+  endtask
+
   task automatic test_apb();
     logic [11:0] bad_addresses[$] = '{12'h010, 12'h014, 12'h040, 12'h800, 12'hffc, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00a, 12'h00f, 12'h00e};
     logic [31:0] data;
@@ -1061,6 +1237,9 @@ module sculptor_tb;
     end
     apb_write(CTRL, 32'h3);
     drain();
+
+    test_count_enable();
+    test_w1c_meets_event();
   endtask
 
   // rst_n alone
@@ -1182,6 +1361,9 @@ module sculptor_tb;
 
   task automatic test_reset_apb();
     logic [31:0] data;
+    logic [31:0] counts[2];
+    string counter_names[2] = '{"TILES_IN", "TILES_OUT"};
+    realtime since;
     logic [31:0] tiles_before;
     int count;
     bit error;
@@ -1280,6 +1462,30 @@ module sculptor_tb;
       wait_config();
     end
     drain();
+
+    // the APB copies of the counters read 0 from presetn until the next
+    // status transfer, which brings back the core's counts
+    pclk_cycles(STATUS_PCLK_LIMIT + 2);
+    apb_read(TILES_IN, counts[0]);
+    apb_read(TILES_OUT, counts[1]);
+    if (counts[0] == 0 || counts[1] == 0) begin
+      fail("counters at 0 before the presetn check");
+    end
+    for (int n = 0; n < 2; n++) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      presetn = 1'b0;
+      pclk_cycles(APB_RESET_CYCLES);
+      #(DRIVE_DELAY);
+      presetn = 1'b1;
+      since = $realtime;
+      apb_access(1'b0, n == 0 ? TILES_IN : TILES_OUT, 32'h0, data, error, 1'b1);
+      if (error || data !== 32'h0) begin
+        fail($sformatf("first read of %s after presetn gave %h, apb_pslverr %0d, want 0", counter_names[n], data, error));
+      end
+      expect_within(TILES_IN, counts[0], 32'hffff_ffff, since, "TILES_IN back after presetn");
+      expect_within(TILES_OUT, counts[1], 32'hffff_ffff, since, "TILES_OUT back after presetn");
+    end
   endtask
 
   // both resets together from a random state
