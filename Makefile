@@ -31,6 +31,7 @@ KIT_COPIES = build/kit/fakeram7_128x64_fast.lib build/kit/fakeregfile_128x64_fas
 STAGES = synth floorplan place cts route final
 
 .PHONY: $(addprefix lane-,$(STAGES)) $(addprefix top-,$(STAGES)) lane-check-floorplan lane-check-place ci-place lane-views top-groute top-check-floorplan
+.PHONY: lane-check-global-place lane-check-floorplan-bad ci ci-lane-views ci-top-early ci-signoff-top ci-signoff-lane
 
 # lane partition
 lane-synth: $(KIT_COPIES)
@@ -77,6 +78,22 @@ lane-check-floorplan:
 		CHECK_LEVEL=lane CHECK_ODB=$(PROJECT_DIR)/$(LANE_PLACED)
 	grep -q 'check_floorplan lane: 0 failed' build/lane/logs/check_placed.log
 
+lane-check-global-place:
+	$(call orfs,lane) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_global_place \
+		CHECK_LEVEL=lane CHECK_ODB=$(PROJECT_DIR)/$(LANE_GLOBAL_PLACE)
+	grep -q 'check_floorplan lane: 0 failed' build/lane/logs/check_global_place.log
+
+# The run is expected to fail. It must reach its count and catch every fault planted in the bad floorplan.
+BAD_FLOORPLAN_FAULTS = 'pin shapes above M5' 'VDD pins on' 'VSS pins on' 'in_\* pmax_\* scale_\*} on the north' \
+	'pr_\* rs_\*} on layers' 'control pins within' 'orientation R180' 'rows inside a macro halo'
+lane-check-floorplan-bad:
+	-$(call orfs,lane) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+		CHECK_LEVEL=lane CHECK_DEF=$(PROJECT_DIR)/tests/cases/floorplan_bad_lane.def
+	grep -Eq 'check_floorplan lane: [1-9][0-9]* failed' build/lane/logs/check_floorplan_bad.log
+	for fault in $(BAD_FLOORPLAN_FAULTS); do \
+		grep -q "^FAIL .*$$fault" build/lane/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+
 top-check-floorplan:
 	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_LEVEL=top CHECK_ODB=$(PROJECT_DIR)/build/top/results/2_floorplan.odb
@@ -115,3 +132,28 @@ lane-views:
 			VIEW_CORNER=$$corner VIEW_ODB=$(PROJECT_DIR)/$(LANE_VIEW_ODB) VIEW_DIR=$(PROJECT_DIR)/build/lane/views \
 			SCULPTOR_MODEL_VIEWS=1 || exit 1; \
 	done
+
+# continuous integration
+# Every step runs even after a failure, so that one run shows them all. The top's synthesis needs the
+# lane's views, which a fresh checkout takes from the global placement.
+ci-signoff-top:
+	signoff run signoff/sculptor.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j 8
+ci-signoff-lane:
+	signoff run signoff/sculptor_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane -j 8
+ci-lane-views:
+	test -e build/lane/views/sculptor_lane_SS.lib || $(MAKE) lane-views LANE_VIEW_ODB=$(LANE_GLOBAL_PLACE)
+ci-top-early:
+	signoff run signoff/sculptor.toml --early build/top/results/1_2_yosys.v --out build/signoff/top_early
+
+CI_STEPS = ci-signoff-top ci-signoff-lane ci-place lane-check-global-place lane-check-floorplan-bad \
+	ci-lane-views top-synth ci-top-early
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,5 +1,3 @@
-# Fails the build on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-# or an unconnected supply. Run with make's environment on a placed database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)

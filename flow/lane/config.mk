@@ -25,8 +25,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_DIR)/build/kit/fakeram7_128x64_fast.lib
 
 # floorplan
-export DIE_AREA = 0 0 66.096 202.77
-export CORE_AREA = 1.08 1.08 65.016 201.69
+# 78 x 172 um on the site and row grid: 1,444 sites by 637 rows
+export DIE_AREA = 0 0 77.976 171.99
+export CORE_AREA = 1.08 1.08 76.896 170.91
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lane/macros.tcl
