@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one flow run at the stage it reached. Slack is at the SS corner
+in the func mode with ideal clocks and placement parasitics (an estimate
+until the clock tree and routing exist), hold at the FF corner. Overflow is
+the global router's. Area is the standard-cell area that the flow reports.
+Each record named in the last column gives the tool's lines, the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane, stand-in, grid inserted twice
+     - before 209245f
+     - floorplan (stopped at 49 GB)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-23-lane-grid
+   * - lane 66.1 x 202.8
+     - 209245f
+     - placement
+     - +27.6 (flow view -96.1)
+     - 0
+     - +3.18
+     - not run
+     - not run
+     - 7,170
+     - 2026-12-23-lane-place
+   * - lane 78.0 x 172.0
+     - 27464de
+     - placement
+     - +20.1
+     - 0
+     - +3.09
+     - not run
+     - not run
+     - 7,125
+     - 2026-12-23-lane-place
+   * - top on the 66.1 x 202.8 lane
+     - 209245f
+     - global placement (early global route stopped)
+     - not measured
+     - not measured
+     - not measured
+     - not obtained
+     - not run
+     - 7,954 after scan swap
+     - 2026-12-23-top-floorplan
+
+The bench figures are recorded with their runs in the bench's own output:
+``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration
+change (record 2026-12-23-bench-arbitration). The four-state check's fault
+and fix are in 2026-12-23-xcheck-feed-tags.
