@@ -55,9 +55,11 @@ top-floorplan: $(KIT_COPIES)
 top-place: $(KIT_COPIES)
 	$(call orfs,top) place
 TOP_PLACED = build/top/results/3_place.odb
+# The router gives up on overflow after this many rounds. A floorplan that needs more is not routable as it stands.
+GROUTE_ITERATIONS ?= 3
 top-groute: $(KIT_COPIES)
 	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/groute.tcl RUN_LOG_NAME_STEM=groute \
-		GROUTE_ODB=$(PROJECT_DIR)/$(TOP_PLACED)
+		GROUTE_ODB=$(PROJECT_DIR)/$(TOP_PLACED) GROUTE_ITERATIONS=$(GROUTE_ITERATIONS)
 top-cts: $(KIT_COPIES)
 	$(call orfs,top) cts
 top-route: $(KIT_COPIES)
@@ -99,13 +101,17 @@ top-check-floorplan:
 		CHECK_LEVEL=top CHECK_ODB=$(PROJECT_DIR)/build/top/results/2_floorplan.odb
 	grep -q 'check_floorplan top: 0 failed' build/top/logs/check_floorplan.log
 
-.PHONY: top-check-place top-early
+.PHONY: top-check-place top-timing top-early
 top-check-place:
+	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/check_top.tcl RUN_LOG_NAME_STEM=check_top \
+		CHECK_ODB=$(PROJECT_DIR)/$(TOP_PLACED)
 	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=check_place \
 		CHECK_ODB=$(PROJECT_DIR)/$(TOP_PLACED) CHECK_LEGAL=1
 	! sed -n '/check_place: sdc begin/,/check_place: sdc end/p' build/top/logs/check_place.log | grep -E 'WARNING|ERROR'
 	grep -q 'check_place: PASS' build/top/logs/check_place.log
-	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/check_top.tcl RUN_LOG_NAME_STEM=check_top \
+
+top-timing:
+	SIGNOFF_MODE=func $(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
 		CHECK_ODB=$(PROJECT_DIR)/$(TOP_PLACED)
 
 top-early:

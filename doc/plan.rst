@@ -405,7 +405,10 @@ utilization it needs about 12,800 um2 of core. The outline takes 1.5:1 from
 the lane's shape, because the four lanes set the die's width and height. With
 lanes of 78 x 172 um, channels of 10 um and the strips below, the die is
 360 x 240 um. The north strip is 24 um tall and holds about 5,000 flops of
-ingress, distributor, merge and scale queue. The south strip is 44 um tall,
+ingress, distributor, merge and scale queue. The first global route of this
+floorplan overflowed over the whole north strip and the north third of every
+lane, so the strip height and the north-edge buses are being re-derived from
+the global route; the run records hold the figures. The south strip is 44 um tall,
 enough for the 33.6 um banks with rows above and below them. The lane's SRAMs
 stand in a column on its east side, pins facing west toward the logic, with
 the staging and pass one to the north and the extraction units and stager

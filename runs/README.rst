@@ -51,15 +51,25 @@ the fix.
      - not run
      - 7,125
      - 2026-12-23-lane-place
-   * - top on the 66.1 x 202.8 lane
-     - 209245f
-     - global placement (early global route stopped)
+   * - top on the 66.1 x 202.8 lane, die 406 x 271
+     - 27464de
+     - global route (three rounds)
+     - -176.9 (-847.0 at global route)
+     - -5,748
      - not measured
-     - not measured
-     - not measured
-     - not obtained
+     - 134,799
      - not run
-     - 7,954 after scan swap
+     - 66,825 with macros
+     - 2026-12-23-top-floorplan
+   * - top on the 78.0 x 172.0 lane, die 360 x 240
+     - 27464de
+     - global route (three rounds)
+     - -2,708.8 (-2,882.5 at global route)
+     - -960,268
+     - not measured
+     - 1,784,424
+     - not run
+     - 68,709 with macros
      - 2026-12-23-top-floorplan
 
 The bench figures are recorded with their runs in the bench's own output:

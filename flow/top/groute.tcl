@@ -6,7 +6,7 @@ read_sdc $::env(SCULPTOR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations $::env(GROUTE_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt
 write_db $::env(RESULTS_DIR)/groute.odb
 
@@ -14,13 +14,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
-# congestion picture
-# The heat map needs the router's data in this session, so the picture is taken here.
-set picture $::env(WORK_HOME)/congestion.png
-gui::show "
-  gui::fit
-  gui::set_display_controls {Nets/*} visible false
-  gui::set_display_controls {Instances/StdCells/*} visible false
-  gui::set_display_controls {Heat Maps/Routing Congestion} visible true
-  save_image -width 900 $picture
-" false
+source $::env(PROJECT_DIR)/flow/top/congestion_png.tcl

@@ -13,7 +13,8 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 
 ![Placed lane partition, 78 x 172 um, SRAM column on the east edge](runs/lane_placed.png)
 
-The design is **not signed off**. Both levels stop at placement; no clock
+The design is **not signed off**. Both levels stop at placement (the top
+at global route, with overflow); no clock
 tree, routing, GDS or whole sign-off run exists yet. The open items are listed
 in `signoff/pending`.
 
@@ -24,11 +25,12 @@ in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 2652476 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 2652476 |
 | Core clock, lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +20.1 ps, TNS 0, hold +3.1 ps (ideal clocks, estimate) | lane placement 2026-12-23, 27464de |
-| Core clock, top placed | 909 ps | not measured yet | open |
+| Core clock, top placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS -2,708.8 ps (die 360 x 240); best -176.9 ps (die 406 x 271) | top placement, 27464de |
+| Top global route | no overflow | overflow 1,784,424 (360 x 240); best 134,799 (406 x 271) | top global route, 27464de |
 | Lane utilization at start | 54% | 54.6% (55.3% placed) | lane placement, 27464de |
 | Channels between lanes | at most 12 um | 10.08 um | top floorplan, 27464de |
 | Free M7 tracks at the top | at least a third | 33.3% (six bands, no shape inside) | top floorplan check, 27464de |
-| Outline | near 1.5:1 | not measured on the 78 x 172 lane yet | open |
+| Outline | near 1.5:1 | 360.072 x 240.030 um (1.500) | top floorplan, 27464de |
 | SLVT cells | at most 35% | lane 10.9%, top 6.4% (synthesis only) | synthesis, 209245f |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,666 | lane synthesis, 209245f |
 | Cells, top | 30,000 planned (1.5x allowed at synthesis) | 43,909 | top synthesis, 209245f |
@@ -51,8 +53,11 @@ the lane through placement at 54.6% with met setup, the lane views, the top's
 floorplan with its M7 bands, and the floorplan, placement and four-state
 checks with their failing cases.
 
-Open: the top's placement and its global route (overflow and congestion
-picture), clock trees, scan stitching and the scan shift simulation,
+Open: the top's timing and routability. The top is placed and routed
+globally at 1.5:1, but the 24 um north strip cannot hold the scale merge,
+the scale queue and the ingress registers, and the lanes' north edges
+overflow (`runs/top_congestion.png`, record `runs/2026-12-23-top-floorplan.rst`).
+Also open: clock trees, scan stitching and the scan shift simulation,
 routing, GDS, the whole sign-off runs, flat timing, IR drop and the late
 revision's ECO. RTL freeze is not declared.
 
