@@ -414,12 +414,13 @@ the north third of every lane. The south strip carries about 1,500 nets along
 the bank row (the B-tile plane rows to every group and the feed's reads from
 two groups), and is 64 um tall so that rows above and below the 33.6 um banks
 hold them. With 11.88 um channels the die is 296 um tall, and 1.5:1 makes it
-444 um wide, which leaves bands of about 48 um at both ends. The merge's
-capture and scale registers are held to a region 100 um wide at the middle
-of the north strip during global placement, so that the four-way maximum is
-short and the cycle before capture carries the wire from the lanes. The
-region is removed before legalization, so repair and the clock tree can
-place cells inside it. The lane's SRAMs
+444 um wide, which leaves bands of about 48 um at both ends. After global
+placement the merge's registers and the logic that its capture registers
+drive are moved into a box 100 um wide at the middle of the north strip,
+keeping their order in x and in y, so that the four-way maximum is short and
+the cycle before capture carries the wire from the lanes. A placement region
+was not used, because the placer kept the distributor's registers out of it
+and they piled against its walls. The lane's SRAMs
 stand in a column on its east side, pins facing west toward the logic, with
 the staging and pass one to the north and the extraction units and stager
 between the SRAMs and the south edge. The lane's pins are ``in_*``,

@@ -78,4 +78,3 @@ foreach bank $banks {
 }
 puts [format "banks: 16 of %.3f x %.3f um at y %.3f, pin channels %.3f um" \
   $bank_width $bank_height $bank_y [expr {$slot_width - $bank_width - 2 * $halo_x}]]
-source $::env(PROJECT_DIR)/flow/top/regions.tcl
