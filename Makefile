@@ -68,6 +68,12 @@ top-route: $(KIT_COPIES)
 top-final: $(KIT_COPIES)
 	$(call orfs,top) finish
 
+# single ORFS steps, without remaking their inputs (make lane-do-cts, top-do-5_1_grt)
+lane-do-%: $(KIT_COPIES)
+	$(call orfs,lane) do-$*
+top-do-%: $(KIT_COPIES)
+	$(call orfs,top) do-$*
+
 # project checks on the lane
 LANE_FLOORPLAN = build/lane/results/2_floorplan.odb
 LANE_GLOBAL_PLACE = build/lane/results/3_3_place_gp.odb

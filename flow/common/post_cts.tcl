@@ -40,6 +40,14 @@ proc driver_location {net} {
   return {}
 }
 
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net that feeds the nearest
+# leaf. Hung on the leaf itself, a pin 60 um away came 74 ps after the leaf's registers at SS with
+# 190 ps of slew, which the flow then paid for with hold buffers in front of the SRAM's data inputs.
+set sram_buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+if {$sram_buffer_master eq "NULL"} {
+  error "post_cts: no master $::env(SRAM_CLOCK_BUFFER)"
+}
+set sram_buffer_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -65,10 +73,41 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  [$inst findITerm $pin_name] connect $best
-  puts [format "post_cts: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([$block getDefUnits])}]]
+  set feed {}
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "POWER" \
+            && [[$input getNet] getSigType] ne "GROUND"} {
+          set feed [$input getNet]
+        }
+      }
+    }
+  }
+  if {$feed eq {}} {
+    error "post_cts: no net feeds the leaf [$best getName]"
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clkbuf_$sram_buffer_index"]
+  set buffer_net [odb::dbNet_create $block "sram_clknet_$sram_buffer_index"]
+  $buffer_net setSigType CLOCK
+  incr sram_buffer_index
+  set side [expr {$x < [[$inst getBBox] xMin] + [[$inst getBBox] getDX] / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * round(3.0 * [$block getDefUnits]) - ($side < 0 ? [$sram_buffer_master getWidth] : 0)}] \
+    [expr {$y - [$sram_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      $iterm connect $feed
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $buffer_net
+    }
+  }
+  [$inst findITerm $pin_name] connect $buffer_net
+  puts [format "post_cts: %s/%s on %s, fed from %s beside the leaf %s, %.1f um away" $inst_name $pin_name \
+    [$buffer getName] [$feed getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
+global_connect
 
 # hardened blocks
 # The block's latency is the mean of its view's shortest and longest tree paths at the slow corner. Its

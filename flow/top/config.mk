@@ -48,9 +48,8 @@ export SCAN_PORTS_pclk = 31
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/top/macros.tcl
 export MERGE_REGION_WIDTH = 100
-export MERGE_REGION_CELLS = u_scale_merge.g_capture*pmax_lane_q* u_scale_merge.g_capture*u_pmax_gate* \
-  u_scale_merge.scale_data* u_scale_merge.scale_buf* u_scale_merge.scale_slot_q* u_scale_merge.scale_valid* \
-  u_scale_merge.pmax_s* u_scale_merge.u_scale_gate*
+export MERGE_REGION_CELLS = u_scale_merge.*
+export MERGE_CONE_SOURCES = u_scale_merge.g_capture*pmax_lane_q*
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
@@ -75,7 +74,13 @@ export SRAM_MASTERS = fakeregfile_128x64
 export SRAM_CLOCK_PINS = wclk rclk
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 30
+# The tree builder's delay buffers at the root of the register tree overshot the clock-gated branches
+# by 100 ps at SS in the routed lane (register tree 425 ps, gated registers 321 ps), so half are kept.
+# A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate 0.5
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 # The lanes' clock pins join the register tree early by their own view latency (flow/common/post_cts.tcl).
 # A tap 214 um from a lane pin at 0.25 ps/um was read 113 ps late, so the wire is counted at 0.75.
 export BLOCK_MASTERS = sculptor_lane
