@@ -34,3 +34,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched by location in the layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req", "u_core_control.cfg_ack", "u_core_control.cfg_wanted"]
+reason = "the configuration handshake's request, acknowledge and configuration-wanted levels each enter the other domain through a two-stage sculptor_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control.stat_req", "u_apb_regs.stat_ack"]
+reason = "the status handshake's request and acknowledge levels each enter the other domain through a two-stage sculptor_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_data"]
+to = ["u_core_control.cfg_enable", "u_core_control.cfg_count_enable"]
+reason = "the control bits are loaded with the rising request and held until the acknowledge returns, and the core takes them only in the first cycle of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.stat_data"]
+to = ["u_apb_regs.status_special", "u_apb_regs.status_format", "u_apb_regs.tiles_in", "u_apb_regs.tiles_out"]
+reason = "the status word is loaded with the rising request and held until the acknowledge returns, and the pclk side takes it only in the first cycle of its synchronized request"
+
+# Stage 2 also feeds the port reset, so each chain is listed as two stages with stage 3 as its load.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q"]
+modes = ["func"]
+stages = 2
+reason = "rst_n is sampled as data by sculptor_reset_sync on clk, which asserts the port resets from its second stage and the logic reset from its third, so both edges of the pin reach the core synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1_q"]
+modes = ["func"]
+stages = 2
+reason = "presetn is sampled as data by sculptor_reset_sync on pclk, which asserts the APB response reset from its second stage and the register file reset from its third, so both edges of the pin reach the pclk domain synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode high both reset synchronizers pass their pins straight to the port and logic resets, so the tester controls reset"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan-data pins of scan flops, which sample them only while scan_en is high"
