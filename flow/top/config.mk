@@ -54,7 +54,12 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 
-# routing layers
+# routing
+# Timing repair on global-route parasitics is skipped at the top. After the tree its misses come from the
+# clock-gate enables, which sizing can't recover, and the ECO stage repairs on the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -5,6 +5,9 @@ read_db $::env(GROUTE_ODB)
 read_sdc $::env(SCULPTOR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 
 global_route -allow_congestion -verbose -congestion_iterations $::env(GROUTE_ITERATIONS) \
   -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt
