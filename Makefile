@@ -63,10 +63,14 @@ top-groute: $(KIT_COPIES)
 		GROUTE_ODB=$(PROJECT_DIR)/$(TOP_PLACED) GROUTE_ITERATIONS=$(GROUTE_ITERATIONS)
 top-cts: $(KIT_COPIES)
 	$(call orfs,top) cts
-top-route: $(KIT_COPIES)
-	$(call orfs,top) route
-top-final: $(KIT_COPIES)
-	$(call orfs,top) finish
+# The top's global route is the project's own step (flow/top/global_route.tcl), then the flow's
+# detailed route and finish.
+top-grt: top-cts
+	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+top-route: top-grt
+	$(call orfs,top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+top-final: top-route
+	$(call orfs,top) do-finish do-gds
 
 # single ORFS steps, without remaking their inputs (make lane-do-cts, top-do-5_1_grt)
 lane-do-%: $(KIT_COPIES)

@@ -61,9 +61,9 @@ export SRAM_CLOCK_PINS = clk
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 30
-# The tree builder's delay buffers at the root of the register tree overshot the clock-gated branches
-# by 100 ps at SS in the routed lane (register tree 425 ps, gated registers 321 ps), so half are kept.
-# A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT.
+# A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT. The tree builder's
+# delay buffers ahead of the register tree overshot the clock-gated branches by 100 ps at SS in the routed
+# lane, so only half are asked for. The lane's root still got seven of them, as before.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate 0.5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R

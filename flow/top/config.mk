@@ -60,6 +60,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_global_route.tcl
+# After the tree the overflow fell from 2,176 to 1,745 between rounds 5 and 10 of the flow's global route,
+# too slowly to clear in 30 rounds. The router stops after 10 and leaves the last spots, one track over in
+# each of about 1,100 gcells, to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -80,9 +84,9 @@ export SRAM_CLOCK_PINS = wclk rclk
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 30
-# The tree builder's delay buffers at the root of the register tree overshot the clock-gated branches
-# by 100 ps at SS in the routed lane (register tree 425 ps, gated registers 321 ps), so half are kept.
-# A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT.
+# A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT. The tree builder's
+# delay buffers ahead of the register tree overshot the clock-gated branches by 100 ps at SS in the routed
+# lane, so only half are asked for. The lane's root still got seven of them, as before.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate 0.5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
