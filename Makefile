@@ -129,16 +129,18 @@ top-check-placed:
 		CHECK_LEVEL=top CHECK_ODB=$(PROJECT_DIR)/$(TOP_PLACED)
 	grep -q 'check_floorplan top: 0 failed' build/top/logs/check_placed.log
 
-# scan shift through every chain of the placed netlists; each bad run must fail on its planted fault
+# scan shift through every chain of the final netlists; each bad run must fail on its planted fault
+LANE_SCAN_ODB ?= build/lane/results/6_final.odb
+TOP_SCAN_ODB ?= build/top/results/6_final.odb
 lane-scan-shift:
-	scripts/scan_shift.sh lane
+	SCAN_ODB=$(LANE_SCAN_ODB) scripts/scan_shift.sh lane
 lane-scan-shift-bad:
 	scripts/scan_shift.sh lane --bad missing
 	scripts/scan_shift.sh lane --bad truncated
 	scripts/scan_shift.sh lane --bad swap
 	scripts/scan_shift.sh lane --bad break
 top-scan-shift:
-	scripts/scan_shift.sh top
+	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_LANE_ODB=$(LANE_SCAN_ODB) scripts/scan_shift.sh top
 
 .PHONY: top-check-place top-timing top-early
 top-check-place:

@@ -95,8 +95,9 @@ it runs outside CI.
 | `make lane-views` | lane LEF and Liberty (SS, TT, FF) in `build/lane/views` |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-groute` | top level stages in `build/top` |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-final-views` | lane tree, routing, GDS and its views from the extracted wires |
-| `make top-cts`, `top-route`, `top-final` | top tree, routing and GDS |
-| `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's placed netlist |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing and GDS |
+| `make lane-do-STEP`, `top-do-STEP` | one flow step (for example `top-do-4_1_cts`) without remaking its inputs |
+| `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's final netlist (`LANE_SCAN_ODB`, `TOP_SCAN_ODB` for others) |
 | `make checks`, `checks-bad` | flat timing, flat clock, SLVT share and free M7 tracks, and their failing cases |
 | `make signoff` | every level to GDS, then the sign-off command and the own checks |
 
