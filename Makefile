@@ -339,3 +339,35 @@ check-m7-tracks-bad:
 	grep -Eq '^m7_tracks: FAIL \(.*free M7 tracks [0-9.]+% under 33.3%.*[0-9]+ shapes inside the reserved bands' $(CHECKS_DIR)/m7_tracks_bad.log
 
 checks-bad: check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-m7-tracks-bad
+
+# timing ECO on the routed database
+# Each round writes a revision of its own under build/LEVEL_eco, from the base revision's final results
+# by default. The revision's folders follow those of $(call orfs,...) on the command line, so they win.
+LANE_ECO_BASE ?= build/lane/results/6_final
+TOP_ECO_BASE ?= build/top/results/6_final
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 15
+ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
+# 1 routes every net again from its guides, 0 only the nets that the round changed
+ECO_REROUTE_ALL ?= 0
+
+eco_dirs = WORK_HOME=$(PROJECT_DIR)/build/$(1)_eco \
+	RESULTS_DIR=$(PROJECT_DIR)/build/$(1)_eco/results \
+	LOG_DIR=$(PROJECT_DIR)/build/$(1)_eco/logs \
+	REPORTS_DIR=$(PROJECT_DIR)/build/$(1)_eco/reports \
+	OBJECTS_DIR=$(PROJECT_DIR)/build/$(1)_eco/objects
+
+define eco_round
+	$(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(abspath $(2)).odb ECO_SPEF=$(abspath $(2)).spef ECO_SDC=$(abspath $(2)).sdc \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+		ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
+	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds
+	cp build/$(1)_eco/results/6_1_fill.sdc build/$(1)_eco/results/6_final.sdc
+endef
+
+.PHONY: lane-eco top-eco
+lane-eco: $(KIT_COPIES)
+	$(call eco_round,lane,$(LANE_ECO_BASE))
+top-eco: $(KIT_COPIES)
+	$(call eco_round,top,$(TOP_ECO_BASE))

@@ -1,0 +1,213 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc report_corners {when} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco %s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    report_checks -path_delay min_max -scenes $corner -slack_max 0 -group_path_count 50 -format end
+  }
+}
+
+proc remove_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires removed from every net, $count in all"
+}
+
+# master, location, orientation and signal connections of every cell
+proc cell_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $cells
+}
+
+# base revision
+# The project's own constraints count port budgets from the built tree, so they are read as after CTS.
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_corners before
+
+# frozen clock tree
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+# timing repair
+# The routes rebuilt from the stored guides can miss pins (RSZ-0074 on a net of 80 loads), so the
+# resizer gets a fresh global route for its estimates. Wires stay as they are.
+remove_fillers
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+global_route -start_incremental
+set cells_before [cell_snapshot $block]
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# Frozen placement counts a removed cell, so no buffer is taken out.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# hold stragglers
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell in front of its pin, unless
+# the pin has less setup slack than the cell takes at the slow corner.
+# A slack query invalidates the path ends, so the pins are collected first.
+set straggler_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend straggler_pins [$path_end pin]
+}
+set straggler_setup 60
+set straggler 0
+foreach pin $straggler_pins {
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $straggler_setup} {
+    puts [format "eco: hold straggler %s left, setup slack %.1f ps" [get_full_name $pin] $setup_slack]
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+    -buffer_name eco_hold_$straggler -net_name eco_hold_net_$straggler
+  incr straggler
+}
+puts "eco: $straggler delay cells on hold stragglers"
+report_corners repaired
+
+# legalization of new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# nets to route again
+set cells_after [cell_snapshot $block]
+set added 0
+set resized 0
+set moved 0
+set rewired 0
+set removed 0
+set changed_nets {}
+dict for {name after} $cells_after {
+  lassign $after master location orient pins
+  if {![dict exists $cells_before $name]} {
+    incr added
+    lappend changed_nets {*}[dict values $pins]
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {$before eq $after} {
+    continue
+  }
+  lassign $before old_master old_location old_orient old_pins
+  if {$master ne $old_master} {
+    incr resized
+  }
+  if {$location ne $old_location || $orient ne $old_orient} {
+    incr moved
+  }
+  if {$pins ne $old_pins} {
+    incr rewired
+  }
+  lappend changed_nets {*}[dict values $old_pins] {*}[dict values $pins]
+}
+dict for {name before} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+    lappend changed_nets {*}[dict values [lindex $before 3]]
+  }
+}
+
+set unrouted 0
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rewired rewired"
+puts "eco: wires removed from $unrouted nets"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route
+# On the routed lane the router stopped twice in its third pass on a pin without access point
+# (DRT-1231), on scan pins of flops that the round had not touched, each time after about 45 minutes.
+# Routing every net again from its guides took about as long as routing the changed nets and cannot
+# meet that error, so it is the fallback, and ECO_REROUTE_ALL = 1 starts with it.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {$::env(ECO_REROUTE_ALL)} {
+  remove_signal_wires $block
+}
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![string match *DRT-1231* $route_log]} {
+    error "eco: detailed route failed: $message"
+  }
+  remove_signal_wires $block
+  detailed_route {*}$route_args
+}
+unset route_log
+puts "eco: [drt::detailed_route_num_drvs] routing violations left"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+report_corners after
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
