@@ -39,8 +39,9 @@ the script's own report at each corner from the extracted wires:
 
 The first attempt stopped in the resizer, whose routes rebuilt from the
 stored guides missed a pin (RSZ-0074), so the script now runs a fresh global
-route for its estimates. The detailed route of the 598 changed nets then
-stopped on a pin without access point (DRT-1231), and the script fell back
-to routing every net again from its guides, which took most of the
-95 minutes. No sign-off run has read this revision, and the stage has not
-run on the rebuilt lane or on the top.
+route for its estimates. The run above was made with ``ECO_REROUTE_ALL=1``,
+which routes every net again from its guides, and that took most of its
+95 minutes. By default only the changed nets and their neighbours' nets are
+routed again, with the full route as the fallback on DRT-1231; that default
+has not completed a run yet. No sign-off run has read this revision, and the
+stage has not run on the rebuilt lane or on the top.
