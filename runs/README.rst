@@ -111,6 +111,46 @@ the fix.
      - not run
      - not measured
      - 2026-12-23-top-strips
+   * - lane rebuilt: scan port buffers, SRAM clock buffers, 30 um clusters
+     - 71ba2a8 (flow), 24ec023 (sign-off)
+     - final, whole sign-off run
+     - -13.8 at SS (sign-off)
+     - -110.7 (flow)
+     - -1.5 at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 6,710
+     - 2026-12-24-lane-rebuild
+   * - top, merge region members spread after global placement
+     - not committed
+     - global route (three rounds)
+     - not measured
+     - not measured
+     - not measured
+     - 24,819
+     - not run
+     - not measured
+     - 2026-12-24-top-route, run 9
+   * - top, merge and capture cone moved into a box, no region
+     - ed9c465
+     - placement, global route (three rounds)
+     - -4.8 at placement
+     - -78.5 at placement
+     - not measured
+     - 2,948
+     - not run
+     - 67,651 with macros
+     - 2026-12-24-top-route, run 10
+   * - top run 10 with its tree, M6 and M7 margin 10%, tree rules off
+     - 24ec023
+     - detailed route (not finished)
+     - -260.2 after the tree, -491.7 at global route
+     - -23,882 after the tree, -253,193 at global route
+     - -155.5 after the tree, -281.5 at global route
+     - 654 after ten rounds
+     - 2010 router violations after round 11, still running
+     - 67,982 with macros
+     - 2026-12-24-top-route
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

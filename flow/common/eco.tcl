@@ -175,10 +175,10 @@ puts "eco: wires removed from $unrouted nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route
-# On the routed lane the router stopped twice in its third pass on a pin without access point
-# (DRT-1231), on scan pins of flops that the round had not touched, each time after about 45 minutes.
-# Routing every net again from its guides took about as long as routing the changed nets and cannot
-# meet that error, so it is the fallback, and ECO_REROUTE_ALL = 1 starts with it.
+# On the routed lane the router stopped in its third pass on a pin without access point (DRT-1231),
+# on scan pins of flops that the round had not touched, about 45 minutes in, and again after their
+# nets had lost their wires. Routing every net again from its guides cannot meet that error and took
+# 85 minutes at four threads, so it is the fallback, and ECO_REROUTE_ALL = 1 starts with it.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {$::env(ECO_REROUTE_ALL)} {
   remove_signal_wires $block

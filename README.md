@@ -13,10 +13,12 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 
 ![Placed top, 444 x 296 um: lanes and banks grey, scale merge red, scale queue orange, bank writer blue, feed green, distributor purple](runs/top_placed.png)
 
-The design is **not signed off**. The lane is routed to GDS and has had its
-first whole sign-off run, which fails on a few open items. The top is placed
-within the placement allowance (WNS -2.5 ps) and has a clock tree, but is
-not routed. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The lane is routed to GDS and its whole
+sign-off run leaves setup (-13.8 ps), hold (-1.5 ps), one clock port skew and
+the scan enable's slew open. The top is placed within the placement allowance
+(WNS -4.8 ps), has its clock tree and global route, and was in detailed
+routing when this revision was written. The open items are listed in
+`signoff/pending`.
 
 ## Targets and measured figures
 
@@ -25,11 +27,11 @@ not routed. The open items are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS -2.5 ps, TNS -3.2 ps (`make top-timing`, ideal clocks, estimate) | top placement, 810b663 |
-| Lane routed, func | setup and hold >= 0 at SS and FF | setup -11.7 ps at SS, hold -19.8 ps at FF (2 endpoints) | lane sign-off, 7613f3b |
-| Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane gatesim, 45a2d02 |
-| Top global route | no overflow | 15,685 in three rounds before the tree (record 2026-12-23-top-strips, run 5) | top global route, 8e03e5e |
-| Lane utilization at start | 54% | 54.6% (64.1% final) | lane floorplan and sign-off, 7613f3b |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS -4.8 ps, TNS -78.5 ps (`make top-timing`, ideal clocks, estimate) | top placement, run 10 of record 2026-12-24-top-route, ed9c465 |
+| Lane routed, func | setup and hold >= 0 at SS and FF | setup -13.8 ps at SS (17 endpoints), hold -1.5 ps at FF (2 endpoints) | lane sign-off, 24ec023 |
+| Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
+| Top global route | no overflow | 2,948 in three rounds before the tree, 654 in ten rounds after it, left to the detailed router (record 2026-12-24-top-route) | top global route, ed9c465 and 24ec023 |
+| Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
 | Free M7 tracks at the top | at least a third | bands hold 33.7% of the core width, no shape inside (floorplan); routed figure not measured | top floorplan check, 810b663 |
 | Outline | near 1.5:1 | 444.312 x 296.190 um (1.500) | top floorplan, 810b663 |
@@ -37,11 +39,11 @@ not routed. The open items are listed in `signoff/pending`.
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
 | Cells, top | 30,000 planned (1.5x allowed at synthesis) | 44,597 | top synthesis, 8e03e5e |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
-| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; current top not run | `scripts/scan_shift.sh lane`, 447b8cc |
-| Clock insertion / skew | 595 ps / 100 ps flat | lane alone 369 ps mean, 133 ps skew; top registers at a median of 840 ps, 636 ps with the lanes on an early tap (trial of the tree step) | lane sign-off 7613f3b, top CTS 810b663 and 45a2d02 |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.40%; top not routed | lane sign-off, 7613f3b |
-| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage, 45a2d02 |
-| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants, 45a2d02 |
+| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; top not run (no final top) | `make lane-scan-shift`, 24ec023 |
+| Clock insertion / skew | 595 ps / 100 ps flat | lane alone 365 ps mean, 82 ps skew; top registers at a median of 590 ps and up to 756 ps after the tree (placement parasitics); the flat script has not run (no routed top) | lane sign-off 24ec023, top CTS 71ba2a8 |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top not routed | lane sign-off, 24ec023 |
+| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off 24ec023 |
+| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off 24ec023 |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
 Figures at placement use ideal clocks and placement parasitics, and the SRAMs
@@ -54,15 +56,23 @@ Closed: the specification and review table, the RTL of both levels at full
 size (`EXTRACT_UNITS` = 2), the reference model and the self-checking bench
 (12 runs), coverage and mutants, constraints for the func and shift modes,
 both levels placed at 909 ps with setup met, scan chains stitched by location
-at both levels with a shift simulation, the lane's clock tree, routing, GDS
-and views, and the floorplan, placement, chain and four-state checks with
-their failing cases.
+at both levels with a shift simulation, the lane's clock tree, routing, GDS,
+views and whole sign-off run, the top's crossing list, and the floorplan,
+placement, chain and four-state checks with their failing cases.
 
-Open: the lane's last setup and hold misses at its SRAM inputs, its clock port
-skew and its scan output buffers; the top's clock tree, whose registers sit
-above the 595 ps flat limit, and the top's routing, GDS and whole sign-off
-run; flat timing and clock checks on
-routed netlists; the late revision's ECO. RTL freeze is not declared.
+Open: the lane's last setup, hold, port skew and scan-enable slew misses,
+which the ECO stage is for; the top's clock tree, whose clock-gate enables
+miss by 260 ps and whose registers sit above the 595 ps flat limit; the
+top's detailed routing, GDS and whole sign-off run; flat timing, flat clock,
+SLVT and M7 checks on routed netlists; the ECO revision.
+
+## RTL freeze
+
+The RTL is frozen at commit 8e03e5e, the last commit that changed `rtl/`.
+The routed lane and the top's tree and global route asked for no RTL change:
+their misses come from the clock trees and are left to the trees and the ECO
+stage. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Tools
 
