@@ -17,21 +17,52 @@ set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [$m7 getPitch]
 set band_pitch [expr {[$die dx] / double($band_count)}]
 set band_width [expr {$band_pitch / 3 + 2 * $m7_pitch}]
+set band_edges {}
 for {set band 0} {$band < $band_count} {incr band} {
   set x0 [expr {int([$die xMin] + $band * $band_pitch + $band_pitch / 3)}]
   set x1 [expr {int($x0 + $band_width)}]
   odb::dbObstruction_create $block $m7 $x0 [$die yMin] $x1 [$die yMax]
+  lappend band_edges [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]
 }
 
 # rails and straps
-# M6 and M7 run over everything and reach the lanes' M5 pins. M5 straps serve the strips' cells.
-set strap_pitch [expr {$band_pitch / $dbu}]
+# M6 and M7 run over everything and reach the lanes' M5 pins. M5 straps serve the strips' cells. Every
+# free section between the bands gets M7 pairs at the pitch derived in the plan, and the first and last
+# pair of a section sit at its edges, to feed the banks that lie under a band over the shortest M6.
+set core_x [expr {[$core xMin] / double($dbu)}]
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set m7_pitch_strap 10.8
+set m7_clearance 0.5
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $strap_pitch -offset [expr {$strap_pitch / 6}]
+
+set sections {}
+set section_start [expr {[$core xMin] / double($dbu)}]
+foreach {band_start band_end} $band_edges {
+  lappend sections $section_start $band_start
+  set section_start $band_end
+}
+lappend sections $section_start [expr {[$core xMax] / double($dbu)}]
+set m7_pairs 0
+foreach {start end} $sections {
+  set first [expr {$start + $m7_clearance}]
+  set last [expr {$end - $m7_clearance - $m7_pair}]
+  if {$last < $first} {
+    continue
+  }
+  set count [expr {int(ceil(($last - $first) / $m7_pitch_strap)) + 1}]
+  set pitch [expr {$count > 1 ? ($last - $first) / ($count - 1) : $m7_pitch_strap}]
+  set pitch [expr {floor($pitch * 1000 / 4) * 4 / 1000.0}]
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
+    -offset [format %.3f [expr {$first - $core_x}]] -number_of_straps $count
+  incr m7_pairs $count
+}
+puts "pdn: $m7_pairs M7 pairs in [expr {[llength $sections] / 2}] sections"
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
