@@ -193,3 +193,34 @@ extraction unit at SS.
 
 A later change to the architecture is reviewed the same way, and its rows are
 added to this table.
+
+Rows S5 and S6 changed the architecture after the review. They were then
+reviewed against the requirements, the plan and the interface chapter by a
+reviewer who took no part in either change, with the RTL of the bank writer,
+the scale merge and the scale queue read to confirm cases. No fault with a
+failing case was found. The cases worked were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Row
+     - Cases worked, none failing
+   * - S5
+     - Starvation of newer rows (an older tile is wholly in its lanes' stores
+       before its pass two, so newer rows wait a bounded time); all four lanes
+       meeting at once across groups 2 and 3; a row of tile n+2 reaching a
+       FIFO head while tile n still fills, which the single buffer bit would
+       take for tile n (not reachable, about 70 cycles of margin, with
+       ``feed_ready`` low too); buffer availability of the older tile; read
+       order of the feed, which stays in tile order.
+   * - S6
+     - The six-cycle scale round trip cycle by cycle; a slot filled one cycle
+       later against its release and against the reservation of tile n+4;
+       row and column fills in the same cycle; reset of the queue's register
+       at the edge at which ``sb_valid`` must be low; queue occupancy at full
+       rate.
+
+The reviewer also noted that plan, Clock gating and scan, does not list the
+queue's column-scale register among the gated registers, although the RTL
+gates it (``column_clk``).

@@ -324,6 +324,63 @@ started capturing is finished before the core leaves reset (see below).
 ``presetn`` needs three ``pclk`` cycles for its synchronizer and one for the
 logic.
 
+Clock distribution
+^^^^^^^^^^^^^^^^^^
+
+``clk`` enters at the middle of the north edge. A trunk of placed buffers
+carries it to the four lane clock pins, which sit at the same spot on every
+lane, through the same buffers and the same wire lengths: the root buffer
+beside the pin drives a buffer at the middle of each outer lane pair, 90 um
+to the west and east, and each of those drives one buffer above each of its
+two lane pins. The same two buffers run down the channels between lanes 0
+and 1 and between lanes 2 and 3 to the south strip. Each region of the top
+(the north strip and the two halves of the south strip) gets one trunk leaf
+for its clock gates and one for its free registers, and the tree builder
+builds only the local trees below those leaves. Every clock gate is cloned
+per cluster of at most 12 registers within 30 um and placed among them, so
+that a gated register comes one gate delay after the local tree, and the
+gate's enable is timed against nearly the same clock as its registers.
+
+The top's registers are balanced to the lanes' registers, not to the lane
+pin. A lane register is reached at the lane pin's arrival plus the lane's
+internal latency, taken from the lane's timing view. After the tree is built,
+delay buffers are put in front of the trunk buffers of the earliest branch
+until the median of every branch lies within 20 ps of the latest one.
+
+The budget splits the flat targets of 595 ps of insertion and 100 ps of
+skew as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``clk`` pin to lane pin (three trunk stages of 80 to 90 um)
+     - 250
+     - 5
+   * - Lane internal, mean and spread
+     - 300
+     - 40
+   * - Top local trees and gates, spread
+     - 
+     - 40
+   * - Balance between branches
+     - 
+     - 15
+   * - Margin
+     - 45
+     - 
+   * - Total
+     - 595
+     - 100
+
+The trunk's 250 ps is the estimate at the tree stage of run 13 (three
+BUFx16f or BUFx12 stages with 80 to 90 um of wire each, at about 75 ps a
+stage). The lane's internal spread is the larger part, so the lane's own tree
+must keep its registers within 40 ps of each other.
+
 Configuration handshake
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -372,9 +429,10 @@ enable on ``scan_en``. They gate the lane's input register and staging
 entries (each written only when it receives a beat), the pass-two pipeline,
 the plane-row stager, and in the top the ingress register and skid buffer,
 the lane output registers, the merge capture and scale registers, the scale
-queue slots, the sideband register, the bank-writer FIFOs and the feed
-output stages. All of these hold their value in most cycles, and the gates
-replace the hold multiplexers of their bits.
+queue slots and its column-scale register, the sideband register, the
+bank-writer FIFOs and the feed output stages. All of these hold their value in most cycles, and the gates
+replace the hold multiplexers of their bits. In the layout every gate is
+cloned per cluster of its registers (see Clock distribution).
 
 Scan chains stay inside one clock domain, so no lockup latch is needed, and
 hold at most 2,000 flops each. Each lane has six chains, the top's ``clk``
@@ -490,13 +548,29 @@ end of the south strip keeps room for buffers.
 Estimates
 ---------
 
-The plan's estimates were 20,000 cells a lane and 15,000 at the top, the top
-figure before hold buffering of the bank inputs, which can add several
-thousand buffers. The first mapping of the RTL to ASAP7 gave about 24,800
-cells and 9,300 flops a lane, and about 35,400 cells and 13,600 flops at the
-top (lane and SRAMs as black boxes). The estimates left out the scale sets,
-the pending registers, the extraction pipelines, the merge capture registers,
-the scale queue and the bank write registers. The corrected estimates are
-25,000 cells a lane and 36,000 at the top before hold buffering, about
-136,000 cells in all. The figures of each flow run are kept in the run
-records.
+The plan's first estimates were 20,000 cells a lane and 15,000 at the top.
+They left out the scale sets, the pending registers, the extraction
+pipelines, the merge capture registers, the scale queue and the bank write
+registers, and the top figure was taken before hold buffering of the bank
+inputs. The estimates are now the measured sizes of the frozen RTL, as the
+sign-off command counts them after synthesis (whole sign-off runs of both
+levels at 3d10cdc):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Cells after synthesis
+     - Flops
+   * - ``sculptor_lane``
+     - 31,662
+     - about 9,400
+   * - ``sculptor`` (lanes and SRAMs as black boxes)
+     - 44,577
+     - about 13,900
+
+With four lanes the block holds about 171,000 cells before the tree and
+repair. ``EXTRACT_UNITS`` = 2 is the only setting that meets the throughput
+target, so the top's size follows from the architecture and was not reduced.
+The figures of each flow run are kept in the run records.
