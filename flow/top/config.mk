@@ -58,9 +58,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 
 # routing
-# Timing repair on global-route parasitics is skipped at the top. After the tree its misses come from the
-# clock-gate enables, which sizing can't recover, and the ECO stage repairs on the extracted layout.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The top's own global route step (flow/top/global_route.tcl) repairs design and timing on its parasitics.
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_global_route.tcl
 # After the tree the overflow fell from 2,176 to 1,745 between rounds 5 and 10 of the flow's global route,
@@ -83,8 +81,8 @@ export HOLD_SLACK_MARGIN = 15
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top/pre_cts.tcl
 export SRAM_MASTERS = fakeregfile_128x64
 export SRAM_CLOCK_PINS = wclk rclk
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
@@ -96,9 +94,23 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate 0.5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
-# The lanes' clock pins join the register tree early by their own view latency (flow/common/post_cts.tcl).
-# A tap 214 um from a lane pin at 0.25 ps/um was read 113 ps late, so the wire is counted at 0.75.
+# The lanes hang on a trunk of equal branches (flow/top/clock_trunk.tcl), and the top's registers are
+# balanced to the lanes' registers by delay buffers on the earlier branch (flow/top/post_cts.tcl).
 export BLOCK_MASTERS = sculptor_lane
 export BLOCK_CLOCK_PIN = clk
 export BLOCK_VIEW = $(LANE_VIEWS)/sculptor_lane_SS.lib
-export BLOCK_TAP_PS_PER_UM = 0.75
+export CLOCK_TRUNK_NET = clk
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_R
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_TRUNK_HEIGHT = 30
+export CLOCK_LEAF_HEIGHT = 9
+export CLOCK_SOUTH_DEPTH = 9
+export CLOCK_BALANCE_ROUNDS = 24
+# the delay of one BUFx4 in front of a trunk buffer at SS (33 to 34 ps at the tree stage of run 13)
+export CLOCK_DELAY_STEP = 34
+export CLOCK_BALANCE_TOLERANCE = 5
+# A gate drives its cluster without a buffer, so a cluster is kept to what an ICGx1 drives within the
+# clock slew limit.
+export CLOCK_GATE_CLUSTER_SIZE = 12
+export CLOCK_GATE_CLUSTER_SPAN = 30
