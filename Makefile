@@ -391,3 +391,6 @@ lane-eco: $(KIT_COPIES)
 	$(call eco_round,lane,$(LANE_ECO_BASE))
 top-eco: $(KIT_COPIES)
 	$(call eco_round,top,$(TOP_ECO_BASE))
+
+# hand-off views of both revisions
+include mk/handoff.mk

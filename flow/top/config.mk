@@ -52,6 +52,9 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/top/macros.tcl
 export MERGE_REGION_WIDTH = 120
 export LANE_PIN_BAND = 8
 export MERGE_REGION_CELLS = u_scale_merge.*
+# The row-scale capture takes the lanes' south-edge pins and feeds the scale queue in the south strip, so
+# it stays where the placer puts it. In the box it read -207 ps after repair at global route (run 13).
+export MERGE_REGION_EXCLUDE = u_scale_merge.g_capture*.rs_* u_scale_merge.g_capture*.u_rs_gate* u_scale_merge.rs_*
 export MERGE_CONE_SOURCES = u_scale_merge.g_capture*pmax_lane_q*
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -59,6 +62,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 
 # routing
 # The top's own global route step (flow/top/global_route.tcl) repairs design and timing on its parasitics.
+export GLOBAL_ROUTE_TNS_END_PERCENT = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_global_route.tcl
 # After the tree the overflow fell from 2,176 to 1,745 between rounds 5 and 10 of the flow's global route,

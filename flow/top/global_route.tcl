@@ -30,6 +30,10 @@ log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 log_cmd estimate_parasitics -global_routing
+
+# Setup repair over every violating endpoint ran for more than 30 minutes on 1,649 endpoints with little
+# gain after the first few hundred (run 13), so it works on the worst share alone here.
+set ::env(TNS_END_PERCENT) $::env(GLOBAL_ROUTE_TNS_END_PERCENT)
 repair_timing_helper
 log_cmd global_route -start_incremental
 log_cmd detailed_placement

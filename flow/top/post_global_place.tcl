@@ -71,7 +71,7 @@ set moved [dict create]
 set sources {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[matches_any $name $::env(MERGE_REGION_CELLS)]} {
+  if {[matches_any $name $::env(MERGE_REGION_CELLS)] && ![matches_any $name $::env(MERGE_REGION_EXCLUDE)]} {
     dict set moved $name $inst
   }
   if {[matches_any $name $::env(MERGE_CONE_SOURCES)]} {
