@@ -40,11 +40,12 @@ hand-off SDC gives setup -466.16 ps at SS, equal to sign-off's, and hold
 hand-off SDC leaves the port driver out. Both LEFs and all six Liberty files
 were read back without error.
 
-``write_timing_model`` wrote the top's TT and FF views with a
-``max_clock_tree_path`` rise below the ``min_clock_tree_path`` rise (284.3
-against 299.3 ps at TT, 278.2 against 245.1 ps at FF fall-and-rise mixed);
-the measured latest rises are 567.5 ps (TT) and 440.9 ps (FF). The
-integration chapter gives the measured figures.
+``write_timing_model`` wrote clock insertion figures into the top's TT and FF
+views that the database does not give: at TT the ``max_clock_tree_path`` rise
+(284.3 ps) lies below the ``min_clock_tree_path`` rise (299.3 ps), and at FF
+the maximum (278.2 ps) lies far below the measured latest rise. The measured
+latest rises are 567.5 ps (TT) and 440.9 ps (FF), and the integration
+chapter gives those.
 
 Not run: the revision's views (its routed database does not exist yet; the
 target stops with the missing files named), a check of the GDS beyond the
