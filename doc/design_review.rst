@@ -9,7 +9,9 @@ from that review. Rows S1 to S4 were found afterwards by reading the corrected
 plan, and nothing was run for them. Row S6 came from a placement run of the
 top and was not reviewed separately. The plan and the interface chapter were
 changed for every row, and the section that now holds each fix is named in
-parentheses.
+parentheses. Rows M17 to M109 and L108 are mutants of the sign-off draws (the
+top's and the lane's, by draw number) that no run catches. Nothing was changed
+for them, and each row gives the reason from the RTL.
 
 The last column names the testbench run (by its ``+test`` plusarg) or the flow
 run in which the case is exercised. It is not a result. Results are kept with
@@ -136,10 +138,15 @@ the runs.
        previous tile has passed extraction stage 1 (plan, Pass one and scale
        sets).
      - ``test=r1`` sweeps the drop of ``feed_ready`` over the end of tile
-       n's pass two. At the present stager and FIFO sizes the window cannot
-       be opened from the ports: with the load guard removed every run still
-       passed, and the pending scales never waited for their set. The guard
-       is kept, and no run exercises it.
+       n's pass two, which is the closest approach. No test reaches the
+       window and no bench assertion covers it, because the window cannot
+       open at these sizes. Tile n+2's last beat enters a lane only after
+       three of the lane's row-6 beats have been written, row 6 is free only
+       once tile n has read element (6, 31), and the row maxima then arrive
+       at least 4 cycles after tile n's last element has left extraction
+       stage 1 (record 2026-12-24-bench-mutants). With the load guard
+       removed every run still passed. Only the pending registers show the
+       window, and the bench may not read them. The guard is kept.
    * - S2
      - A stalled sideband lost scales, because nothing held back later tiles.
        The case is ``sb_ready`` low for 1,000 cycles with the feed running.
@@ -184,6 +191,110 @@ the runs.
        (plan, Floorplan).
      - ``test=workload``, ``test=r1`` (sideband scales against the model);
        top placement, record 2026-12-23-top-strips
+   * - M17
+     - Mutant 17 of the top's draw. Lane 1's seen bit in the scale merge
+       never clears once set (``~pmax_done`` stuck at 0,
+       ``sculptor_scale_merge.sv`` line 74), so after lane 1's first report
+       ``pmax_done`` waits only for lanes 0, 2 and 3.
+     - none
+     - Equivalent at the ports. The distributor deals beats strictly in
+       order and pass one never stalls, so in every tile lane 1 reports at
+       least eight cycles before lane 3 (its last beat is beat 119, lane 3's
+       is beat 127), and lane 3 reports last. The seen bits are complete in
+       the same cycle with or without the fault. A core reset clears the bit,
+       and the lanes leave reset one cycle after the merge.
+     - Argued from the RTL. A scratch monitor never saw lane 1 report after
+       the other three lanes (record 2026-12-24-bench-mutants).
+   * - M20
+     - Mutant 20 of the top's draw. The read clock of bank 2 is inverted
+       (``sculptor_bank_sram.sv`` line 18), so the bank reads on the falling
+       edge.
+     - none
+     - Equivalent in a zero-delay simulation. The feed's read enable and
+       address registers change on rising edges, and the falling-edge read
+       takes place half a cycle before the rising edge on which the bank
+       reads without the fault. Writes land only on rising edges and a read
+       of the word being written returns the old word, so both reads return
+       the same word. Even feed words read bank groups 0 and 1 and odd words
+       groups 2 and 3, and every issue steps the word number by one, so a
+       bank is never read in two consecutive cycles and its output holds
+       until the feed takes it on the second edge after the read enable was
+       registered.
+     - Argued from the RTL.
+   * - M25
+     - Mutant 25 of the top's draw. In lane 1's staging the buffer-1 bit of
+       ``buffer_pending`` is inverted where entry 3 joins it
+       (``sculptor_lane_staging.sv`` line 171). While entry 3 holds a pending
+       element the bit then reads as set when entries 0 to 2 hold no
+       buffer-1 element, and as clear when they hold one and entries 3 and 4
+       do not.
+     - none
+     - Not reachable from the ports. The fault can end a buffer-1 tile early
+       (and clear that buffer's row-free bits while its elements still
+       wait, which the bench would see) only when the tile's last beat has
+       arrived, its last beats wait in entries 0 to 2, entry 3 holds a beat
+       of the next tile and entry 4 holds none of the tile. Entries empty in
+       the order they were filled and the lowest free entry takes a beat, so
+       entry 3 gets lane 1's first beat of the next tile only while lane 1's
+       last row waits for its row to be freed, after lane 0 has written its
+       own last row and taken four beats of the next tile. Lane 0 would have
+       to read the tile two back about 18 cycles ahead of lane 1, and the
+       lanes stay within 4 cycles of each other in a tile that starts on
+       data already held. Argued, not proved.
+     - A scratch monitor of the condition stayed silent in 3,981 runs
+       (record 2026-12-24-bench-mutants).
+   * - M28, M96
+     - Mutants 28 and 96 of the top's draw. In the bank writer
+       (``sculptor_bank_writer.sv`` lines 81 and 82) mutant 96 never counts
+       lane 1 as a lane on the older tile, and mutant 28 forms ``older_b``
+       from lane 3 alone.
+     - none
+     - Not reachable from the ports. Either fault changes the choice only in
+       a cycle in which a newer plane row of the other kind waits beside
+       older-tile plane rows from lane 1 alone (96), or from lanes 0 to 2
+       without lane 3 (28, B tile older). Lanes leave every tile in lane
+       order, because lane j's rows arrive four beats after lane j-1's and
+       the arbitration only ever holds back a newer tile. A lane's first
+       plane row of a tile comes at least 8 cycles after its last one of the
+       tile before, lane 1 trails lane 0 by at most 4 cycles in a B tile and
+       lane 2 by at most 8. When lane 2 trails by 8, lane 3 trails by 11 or
+       12 and holds a plane row in the cycle of lane 2's last one, because
+       both send on the four-cycle plane-row credit loop. Argued, not
+       proved.
+     - ``test=kinds``, ``test=workload``. In the blocked cycles of 3,981
+       scratch runs lane 3 always held an older plane row, 4,714 times
+       alone and 227 times with lane 2, and the best case came within one
+       cycle of lane 2 alone (record 2026-12-24-bench-mutants).
+   * - M109
+     - Mutant 109 of the top's draw. Lane 0's staging records entry 3 as
+       newer whenever entry 1 is filled (``sculptor_lane_staging.sv`` line
+       136), so entries 1 and 3 could both be chosen for one SRAM.
+     - none
+     - Not reachable from the ports. Entries empty in the order they were
+       filled and every SRAM writes its oldest waiting element, so entry 0,
+       which is valid whenever entry 1 is filled, waits in every SRAM in
+       which entry 3 waits if it was filled after entry 3. If it was filled
+       before, the older entries must have finished one SRAM while still
+       waiting in another, which needs one SRAM three writes ahead of
+       another. Two extraction units read the SRAMs in alternating pairs,
+       which keeps any two SRAMs within two reads of each other. Argued, not
+       proved.
+     - In the scratch runs entries 1 and 3 waited in one SRAM after such a
+       fill 99 to 990 times a run, and entry 0 waited there too every time
+       (record 2026-12-24-bench-mutants).
+   * - L108
+     - Mutant 108 of the lane's draw. ``rs_valid_q`` in pass one loses its
+       reset (``sculptor_pass_one.sv`` line 183).
+     - none
+     - Equivalent for resets of the specified length. In reset the register
+       still takes the completion of a tile's last row, which is low from
+       the lane's second reset cycle on, so the fault can raise ``rs_valid``
+       only once, in the lane's first reset cycle. The lanes' reset is the
+       top's logic reset one register later, so the scale merge sees that
+       pulse in its own third reset cycle and drops it. Only an ``rst_n``
+       pulse of at most two ``clk`` cycles, against the 8 specified, would
+       show it.
+     - Argued from the RTL.
 
 Cases that were worked and showed no fault include the lane store and bank
 maps, the K order shared by A and B tiles, the six-cycle scale round trip, the
