@@ -242,9 +242,11 @@ ci:
 
 # whole sign-off, outside CI: both levels to GDS, the command at each level, then the project's own checks
 # Every step runs even after a failure, so that one run lists every miss.
+# The revision's ECO reads the base's sign-off parasitics, so it follows the base's sign-off run.
 SIGNOFF_BUILD = lane-final lane-final-views top-final
 SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck \
-	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan
+	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan \
+	top-rev signoff-rev handoff
 .PHONY: signoff signoff-lane signoff-top xcheck $(SIGNOFF_BUILD)
 signoff-lane:
 	signoff run signoff/sculptor_lane.toml --out build/signoff/sculptor_lane -j $(NUM_CORES)
@@ -392,5 +394,6 @@ lane-eco: $(KIT_COPIES)
 top-eco: $(KIT_COPIES)
 	$(call eco_round,top,$(TOP_ECO_BASE))
 
-# hand-off views of both revisions
+# late revision by timing ECO, and hand-off views of both revisions
+include mk/eco.mk
 include mk/handoff.mk

@@ -545,6 +545,130 @@ it: the ingress and feed registers sit at their pins with at least 100 ps of
 setup slack, the sideband registers sit at the south-east corner, and the east
 end of the south strip keeps room for buffers.
 
+Late revision
+-------------
+
+The revised floorplan of the top level raises the ingress input delay
+(``ing_*``) from 409 to 500 ps and the array-feed output delay (``feed_*``)
+from 364 to 455 ps. It also moves the sideband pins (``sb_*``) to the east
+edge, beside the relocated accumulator, and their delays stay at 409 ps. Both
+budgets lose 91 ps. The revision is a timing ECO on the routed base with the
+clock tree frozen, so those 91 ps must already be there in the base, at the
+port registers.
+
+Every top-level port is registered next to its pin, and no top-level port
+reaches a lane without a top register in between. The ingress reaches the
+lanes through the distributor's input register and its lane output
+registers, and the feed leaves from the feed's output register, which the
+banks feed. The lane's own budgets are shares of the period (55% at its
+inputs, 60% at its outputs), and the period stays at 909 ps. The revision
+therefore changes nothing inside the lane, and all of the 91 ps is taken from
+the paths between the top's pins and its port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Ports
+     - Register at the pin
+     - Logic between pin and register
+   * - ``ing_data``, ``ing_kind``, ``ing_last``
+     - Distributor head register and skid register
+     - None into the skid register. One 2:1 select into the head register,
+       which takes the pin or the skid register
+   * - ``ing_valid``
+     - ``head_valid_q``, ``skid_valid_q``, ``ing_ready``
+     - Three gate levels: the accept term ``ing_valid & ing_ready`` and the
+       skid and ready logic behind it
+   * - ``ing_ready``
+     - ``ing_ready`` register
+     - Output buffer only (409 ps, unchanged)
+   * - ``feed_*`` outputs
+     - Feed output register
+     - The inverter that restores the polarity (the scan flop has only QN)
+       and the output buffer
+   * - ``feed_ready``
+     - Feed skid logic and output clock gate
+     - Unchanged at 364 ps
+   * - ``sb_*``
+     - Scale queue's sideband register at the south-east corner
+     - Unchanged at 409 ps
+
+With period T, external delay d and setup uncertainty u, a registered port
+has T - d - u for everything inside the block, clock skew included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Budget
+     - Base
+     - Revision
+   * - Ingress input, inside
+     - 909 - 409 - 27 = 473 ps
+     - 909 - 500 - 27 = 382 ps
+   * - Array-feed output, inside
+     - 909 - 364 - 27 = 518 ps
+     - 909 - 455 - 27 = 427 ps
+
+At the SS corner with the 5% derate (cell delays from the worst port paths
+of the routed top of run 12), an ingress data input needs its input buffer
+(about 33 ps for BUFx2), at most the head register's select (54 ps for
+OA21x2) and the scan flop's setup time (16 to 22 ps). The sign-off rule for
+port registers lets a register be clocked up to 5% of the period (45 ps)
+away from the mean clock arrival, from which the budgets count, and an early
+register costs an input that much. The sum is about 155 ps, which leaves
+about 225 ps of the revision's 382 ps for the wire from the pin and for hold
+padding. An array-feed output needs the clock-to-QN of SDFHx1 (100 to 112
+ps), the polarity inverter (20 to 100 ps with its load), the output buffer
+(about 65 ps for BUFx2) and up to 45 ps of late clock, about 320 ps at most,
+within the revision's 427 ps. The base rule that the ingress and feed
+registers sit at their pins with at least 100 ps of setup slack is what
+keeps the 91 ps: a path that meets it in the base still meets the revision
+with 9 ps to spare, and the ECO then has nothing to repair on it.
+
+The 91 ps may not be there in these places:
+
+- ``ing_valid`` is the one ingress input with logic ahead of its registers.
+  Its three gate levels take about 140 ps at SS, so with a hold delay cell
+  in front it can use up the 382 ps.
+- Inputs have a minimum delay of 0, so an input register clocked t after the
+  mean needs t + 8 ps of uncertainty and its hold time as path delay at the
+  fast corner. A delay cell (HB4xp67) gives about 40 ps there and costs 100
+  to 130 ps at SS, so each 40 ps of late clock at an input register can cost
+  it up to three times that in setup. Port registers clocked outside the 45
+  ps window break the rule from both sides.
+- A long wire between a pin and its register, where the placer pulls the
+  register toward its loads (the head register drives all four lanes' output
+  registers), adds repeaters to the path.
+- ``feed_ready`` keeps its 364 ps, but its path into the feed's output clock
+  gate is the tightest port path of the block when the gate is clocked well
+  before its registers. The revision does not change it, and neither may the
+  ECO.
+- The sideband pins move from the east end of the south edge to the east
+  edge. The sideband registers sit at the south-east corner, so the new pins
+  are placed on the east edge beside them and the wires stay short, but the
+  pins' nets are routed again and their paths must be timed again.
+
+On the routed top of run 12, which breaks these rules (port skew 183 ps
+against 45 ps), the revision's constraints give these worst setup slacks at
+SS before repair (``make top-rev`` on that database): -153.6 ps from the
+ingress inputs, on ``ing_valid``, whose path carries two delay cells for
+hold, +68.4 ps at the array-feed outputs, and, from the base itself,
+-157.0 ps on ``feed_ready`` into the output clock gate.
+
+The ECO (``eco/sculptor_eco.tcl``, ``make top-rev``) reads the base's final
+database and sign-off's parasitics of each corner, places the sideband pins
+on the east edge beside the cells that they reach, reads the revision's SDC,
+holds every cell and net of the clock tree, repairs setup and then hold
+within 4% of the top's standard cells, legalizes with every unchanged cell
+locked, routes again the nets whose cells or pins changed, fills and writes
+the revision under ``build/top_rev``. ``make check-eco-changes`` compares
+the revision with the base at both levels: cells added, removed, resized and
+moved against 4% of the standard cells, clock cells and macros unchanged,
+the sideband pins on the east edge and every other pin where it was. The
+lane's revision is the base lane, signed off again with the revision set.
+
 Estimates
 ---------
 

@@ -1,0 +1,369 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/flow/common/edge_pins.tcl
+source $::env(PROJECT_DIR)/eco/cell_changes.tcl
+
+proc report_slack {when} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco %s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  foreach pattern $::env(ECO_PORTS) {
+    set ports [get_ports $pattern]
+    foreach {kind corner} {max slow min fast} {
+      set inward [lindex [timing_paths -path_delay $kind -from $ports -corner $corner] 0 0]
+      set outward [lindex [timing_paths -path_delay $kind -to $ports -corner $corner] 0 0]
+      puts [format "eco %s, %s: worst %s slack from %s %s ps, to %s %s ps" $when $corner \
+        [expr {$kind eq "max" ? "setup" : "hold"}] $pattern $inward $pattern $outward]
+    }
+    if {$when in {base revision}} {
+      report_checks -path_delay max -from $ports -corner slow -fields {cap slew fanout}
+      report_checks -path_delay max -to $ports -corner slow -fields {cap slew fanout}
+    }
+  }
+}
+
+# {slack {iterm or bterm ...}} of each path that find_timing_paths gives, read at once: the next timing
+# query invalidates its path ends.
+proc timing_paths {args} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach path_end [find_timing_paths {*}$args] {
+    set terms {}
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        lappend terms $iterm
+      } else {
+        lappend terms [$block findBTerm [get_full_name $pin]]
+      }
+    }
+    lappend paths [list [format %.1f [sta::time_sta_ui [$path_end slack]]] $terms]
+  }
+  return $paths
+}
+
+# The cells that a port net reaches through buffers and inverters, in either direction.
+proc port_cells {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inputs {}
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] isSpecial]} {
+          continue
+        }
+        if {[$other isInputSignal]} {
+          lappend inputs $other
+        } elseif {[$other isOutputSignal]} {
+          lappend outputs $other
+        }
+      }
+      if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        lappend nets [[lindex $inputs 0] getNet] [[lindex $outputs 0] getNet]
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# endpoint pins of the paths that find_timing_paths gives, one path each
+proc end_pins {args} {
+  set pins {}
+  foreach path_end [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  return [lsort -unique $pins]
+}
+
+# With ECO_REPAIR_SCOPE = ports only the failing paths through the revision's ports are repaired. Every
+# other endpoint that fails the check (max for setup, min for hold) is cut from it for the round, and the
+# cut endpoints are returned.
+proc cut_outside_ports {kind margin} {
+  if {$::env(ECO_REPAIR_SCOPE) ne "ports"} {
+    return {}
+  }
+  set ports [get_ports $::env(ECO_PORTS)]
+  set scope {}
+  foreach direction {-from -to} {
+    foreach pin [end_pins -path_delay $kind $direction $ports -slack_max $margin] {
+      dict set scope $pin 1
+    }
+  }
+  set others {}
+  foreach pin [end_pins -path_delay $kind -slack_max $margin] {
+    if {![dict exists $scope $pin]} {
+      lappend others $pin
+    }
+  }
+  set check [expr {$kind eq "max" ? "-setup" : "-hold"}]
+  if {[llength $others]} {
+    set_false_path $check -to $others
+  }
+  puts "eco: $check repair on [dict size $scope] endpoints of the revision's ports, [llength $others] others left"
+  return $others
+}
+
+proc restore_cut {check pins} {
+  if {[llength $pins]} {
+    unset_path_exceptions $check -to $pins
+  }
+}
+
+proc is_iterm {term} {
+  return [string match *dbITerm* $term]
+}
+
+if {[env_var_equals ECO_RESUME_ROUTE 1]} {
+  read_db $::env(OBJECTS_DIR)/eco_groute.odb
+  set block [ord::get_db_block]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  # base database
+  # ASAP7 has one set of extraction rules, so sign-off's SPEF of every corner holds the same wires. The
+  # flow's own extraction stands in where sign-off has not run on this base.
+  read_db $::env(ECO_BASE).odb
+  set block [ord::get_db_block]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach {corner signoff_corner} $::env(ECO_CORNER_NAMES) {
+    set spef $::env(ECO_PARASITICS)/$signoff_corner.spef
+    if {![file exists $spef]} {
+      set spef $::env(ECO_BASE).spef
+    }
+    puts "eco: corner $corner reads $spef"
+    read_spef -corner $corner $spef
+  }
+
+  # The port budgets count from the built tree's mean arrival, which the SDC measures as it is read.
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+
+  set_propagated_clock [all_clocks]
+  report_slack base
+
+  # frozen clock tree
+  # Every cell with a pin on a clock net is held: buffers, gates, the macros' and the registers' clock pins.
+  set held_cells 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held_cells
+      }
+    }
+  }
+  puts "eco: $held_cells cells on clock nets held"
+
+  set cells_before [cell_snapshot $block]
+  set standard_cells [llength [standard_cells $cells_before]]
+  set budget [expr {int(floor($::env(ECO_BUDGET_PCT) / 100.0 * $standard_cells))}]
+  puts "eco: $standard_cells standard cells, budget $budget cells ($::env(ECO_BUDGET_PCT)%)"
+
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+
+  # pins moved by the revision
+  # They go on the named edge beside the cells that they reach through buffers and inverters.
+  set moved_pins {}
+  if {$::env(ECO_MOVE_PINS) ne ""} {
+    set names [ports_matching $::env(ECO_MOVE_PINS)]
+    set reached {}
+    foreach name $names {
+      foreach inst [port_cells [[$block findBTerm $name] getNet]] {
+        dict set reached [$inst getName] $inst
+      }
+    }
+    set dbu [expr {double([$block getDefUnits])}]
+    set die [$block getDieArea]
+    set ys {}
+    dict for {name inst} $reached {
+      lappend ys [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $dbu}]
+    }
+    set centre [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # three tracks of the coarser layer a pin
+    set layers $::env(ECO_PIN_LAYERS)
+    set pitch 0.0
+    foreach layer_name $layers {
+      set pitch [expr {max($pitch, [[[ord::get_db_tech] findLayer $layer_name] getPitch] / $dbu)}]
+    }
+    set span [expr {3.0 * $pitch * ceil(double([llength $names]) / [llength $layers])}]
+    set margin 2.0
+    set low [expr {max($margin, $centre - $span / 2)}]
+    set high [expr {min([$die yMax] / $dbu - $margin, $low + $span)}]
+    puts [format "eco: %d pins of {%s} to the %s edge from %.2f to %.2f um, beside %d cells at y %.2f um on average" \
+      [llength $names] $::env(ECO_MOVE_PINS) $::env(ECO_PIN_EDGE) $low $high [dict size $reached] $centre]
+    place_edge_pins $names $::env(ECO_PIN_EDGE) $layers $low $high
+    set moved_pins $names
+    foreach name $names {
+      set net [[$block findBTerm $name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # timing repair
+  # The router routes only nets without wires, so this round routes the moved pins' nets alone. Repair
+  # estimates the nets that it changes from placement, because the guides stored with the base miss pins
+  # on some nets (RSZ-0074 on rebuffering).
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_pins.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  est::set_parasitics_src placement
+
+  # The cells on the moved pins' nets are moved one site and back, so that those nets are estimated
+  # again for the new pins once repair begins. The report below still shows the base's extraction.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach name $moved_pins {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $site_width}] $y
+      $inst setLocation $x $y
+    }
+  }
+  report_slack "pins moved"
+
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  set buffer_percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
+  # Removed buffers would count against the frozen placement, so none is taken out. Setup is repaired in
+  # two rounds: the moved pins' nets are estimated again only once the first round has begun.
+  foreach round {1 2} {
+    set cut [cut_outside_ports max $::env(ECO_SETUP_MARGIN)]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+      -max_buffer_percent $buffer_percent
+    restore_cut -setup $cut
+  }
+
+  # Hold repair has stopped on a driver whose loads it had already moved (RSZ-3009). What it did by then
+  # stands, the stop is reported, and the round goes on.
+  set cut [cut_outside_ports min $::env(ECO_HOLD_MARGIN)]
+  if {[catch {repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $buffer_percent} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  restore_cut -hold $cut
+  report_slack repaired
+
+  # legalization of new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # budget
+  set cells_after [cell_snapshot $block]
+  set changes [compare_cells $cells_before $cells_after]
+  set changed [llength [dict get $changes changed]]
+  puts [format "eco: %d added, %d removed, %d resized, %d moved, %d changed of %d standard cells (%.2f%%, budget %d)" \
+    [llength [dict get $changes added]] [llength [dict get $changes removed]] \
+    [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
+    $changed $standard_cells [expr {100.0 * $changed / $standard_cells}] $budget]
+  if {$changed > $budget} {
+    error "eco: $changed changed cells over the budget of $budget, no revision written"
+  }
+  if {[llength [dict get $changes clock]]} {
+    error "eco: clock cells changed: [lrange [dict get $changes clock] 0 9]"
+  }
+
+  # nets to route again
+  set changed_nets [dict get $changes nets]
+  set unrouted 0
+  foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: wires removed from $unrouted nets"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+  # The database before detailed routing is kept, so that the route can be run again alone from it
+  # (ECO_RESUME_ROUTE = 1).
+  write_db $::env(OBJECTS_DIR)/eco_groute.odb
+
+}
+
+# detailed route of the nets without wires, with the flow's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# The base keeps the guides of every net. Only the nets without wires keep them here, so that the
+# router has those alone to route. Its first pass still loads every net's wires: at the top it passed
+# 12 GB at one and two threads with every guide kept, and on the lane, with three nets to route, it
+# reached 10.7 GB at a tenth of the pass.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } elseif {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+puts "eco: $guided nets to route"
+set_thread_count $::env(ECO_ROUTE_THREADS)
+detailed_route {*}$route_args
+puts "eco: [drt::detailed_route_num_drvs] routing violations left"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# revision
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+report_slack revision

@@ -1,0 +1,116 @@
+# late revision by timing ECO on the closed base
+# The revision of each level lives in build/LEVEL_rev. Its inputs are the base's final results, which
+# can be pointed elsewhere (make top-rev TOP_REV_BASE=/path/to/top/results/6_final).
+TOP_REV_BASE ?= build/top/results/6_final
+LANE_REV_BASE ?= build/lane/results/6_final
+LANE_REV_VIEWS ?= build/lane/views
+# sign-off's own extraction of the base, one SPEF a corner; the base's 6_final.spef stands in for a
+# corner that is missing
+TOP_REV_PARASITICS ?= build/signoff/sculptor/parasitics
+REV_THREADS ?= 2
+REV_ROUTE_THREADS ?= 2
+# 1 runs the detailed route alone again, from the database that the last round kept before it
+REV_RESUME_ROUTE ?= 0
+REV_BUDGET_PCT = 4
+REV_SETUP_MARGIN ?= 10
+REV_HOLD_MARGIN ?= 10
+# all: every failing path may be repaired; ports: only paths through the revision's ports
+REV_REPAIR_SCOPE ?= all
+REV_PORTS = ing_* feed_* sb_*
+REV_MOVED_PINS = sb_*
+REV_PIN_EDGE = east
+REV_PIN_LAYERS = M4 M6
+
+rev_dirs = WORK_HOME=$(PROJECT_DIR)/build/$(1)_rev \
+	RESULTS_DIR=$(PROJECT_DIR)/build/$(1)_rev/results \
+	LOG_DIR=$(PROJECT_DIR)/build/$(1)_rev/logs \
+	REPORTS_DIR=$(PROJECT_DIR)/build/$(1)_rev/reports \
+	OBJECTS_DIR=$(PROJECT_DIR)/build/$(1)_rev/objects \
+	NUM_CORES=$(REV_THREADS)
+
+# the top's revision runs on the base lane, whose master the revision leaves as it is
+top_rev = $(call orfs,top) $(call rev_dirs,top) \
+	LANE_VIEWS=$(abspath $(LANE_REV_VIEWS)) ADDITIONAL_GDS=$(abspath $(LANE_REV_BASE)).gds
+
+.PHONY: eco-sdc top-rev top-rev-finish lane-rev signoff-rev signoff-lane-rev signoff-top-rev
+.PHONY: check-eco-changes check-eco-changes-top check-eco-changes-lane check-eco-changes-bad
+
+# revision SDC, generated from the base's and committed
+eco-sdc:
+	tclsh eco/revision_sdc.tcl
+
+top-rev: $(KIT_COPIES)
+	$(top_rev) run RUN_SCRIPT=$(PROJECT_DIR)/eco/sculptor_eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_BASE=$(abspath $(TOP_REV_BASE)) ECO_PARASITICS=$(abspath $(TOP_REV_PARASITICS)) \
+		ECO_CORNER_NAMES="slow SS fast FF" ECO_SDC=$(PROJECT_DIR)/eco/sculptor.func.sdc \
+		ECO_BUDGET_PCT=$(REV_BUDGET_PCT) ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN) \
+		ECO_REPAIR_SCOPE=$(REV_REPAIR_SCOPE) ECO_PORTS="$(REV_PORTS)" ECO_MOVE_PINS="$(REV_MOVED_PINS)" \
+		ECO_PIN_EDGE=$(REV_PIN_EDGE) ECO_PIN_LAYERS="$(REV_PIN_LAYERS)" ECO_ROUTE_THREADS=$(REV_ROUTE_THREADS) \
+		ECO_RESUME_ROUTE=$(REV_RESUME_ROUTE)
+	$(top_rev_finish)
+
+# odb, DEF, netlist and SPEF from the flow's final report, then the GDS
+define top_rev_finish
+	$(top_rev) do-6_report do-gds
+	cp build/top_rev/results/6_1_fill.sdc build/top_rev/results/6_final.sdc
+endef
+top-rev-finish: $(KIT_COPIES)
+	$(top_rev_finish)
+
+# The revision leaves the lane master as it is, so the lane revision is the base lane. This target
+# records that: the counter compares the base lane with the database that the lane's revision
+# configuration names.
+lane-rev: check-eco-changes-lane
+
+# changed-cell counter
+CHANGES_TOP_REVISION ?= build/top_rev/results/6_final.odb
+CHANGES_LANE_REVISION ?= $(LANE_REV_BASE).odb
+changes = CHANGES_LEVEL=$(1) CHANGES_BASE=$(2) CHANGES_REVISION=$(3) CHANGES_BUDGET_PCT=$(REV_BUDGET_PCT) \
+	CHANGES_MOVED_PINS="$(4)" CHANGES_PIN_EDGE=$(REV_PIN_EDGE) \
+	openroad -no_init -no_splash -exit -threads 1 eco/check_changes.tcl
+check-eco-changes-top:
+	mkdir -p build/top_rev/logs
+	$(call changes,top,$(TOP_REV_BASE).odb,$(CHANGES_TOP_REVISION),$(REV_MOVED_PINS)) | tee build/top_rev/logs/check_changes.log
+	grep -q '^eco_changes top: PASS' build/top_rev/logs/check_changes.log
+check-eco-changes-lane:
+	mkdir -p build/lane_rev/logs
+	$(call changes,lane,$(LANE_REV_BASE).odb,$(CHANGES_LANE_REVISION),) | tee build/lane_rev/logs/check_changes.log
+	grep -q '^eco_changes lane: PASS' build/lane_rev/logs/check_changes.log
+check-eco-changes: check-eco-changes-lane check-eco-changes-top
+
+# The bad revision is the base top with faults planted by tests/cases/eco_changes_bad.tcl. The counter
+# must fail on it and name every fault.
+CHANGES_BAD_ODB = build/top_rev/eco_changes_bad.odb
+CHANGES_BAD_FAULTS = 'standard cells changed .* over the budget' 'clock cells changed: [1-9]' \
+	'clock nets rewired: [1-9]' 'macros changed: [1-9]' 'pins of {sb_\*} off the east edge: [1-9]' \
+	'other pins moved: [1-9]'
+check-eco-changes-bad:
+	mkdir -p build/top_rev/logs
+	CHANGES_BASE=$(TOP_REV_BASE).odb CHANGES_BAD_ODB=$(CHANGES_BAD_ODB) \
+		openroad -no_init -no_splash -exit -threads 1 tests/cases/eco_changes_bad.tcl
+	! $(call changes,top,$(TOP_REV_BASE).odb,$(CHANGES_BAD_ODB),$(REV_MOVED_PINS)) > build/top_rev/logs/check_changes_bad.log
+	cat build/top_rev/logs/check_changes_bad.log
+	grep -q '^eco_changes top: FAIL' build/top_rev/logs/check_changes_bad.log
+	for fault in $(CHANGES_BAD_FAULTS); do \
+		grep -q "^FAIL .*$$fault" build/top_rev/logs/check_changes_bad.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+
+# sign-off of both revisions, the lane's first, since the top's run reads it
+# Other databases are named with the configurations' variables, as in
+# REV_SIGNOFF_ARGS="-D base=/path/to/top/results -D lane=/path/to/lane".
+REV_SIGNOFF_ARGS ?=
+REV_LANE_SIGNOFF_ARGS ?=
+signoff-lane-rev:
+	signoff run signoff/sculptor_lane_eco.toml $(REV_LANE_SIGNOFF_ARGS) --out build/signoff/sculptor_lane_eco -j $(REV_THREADS)
+signoff-top-rev:
+	signoff run signoff/sculptor_eco.toml $(REV_SIGNOFF_ARGS) --out build/signoff/sculptor_eco -j $(REV_THREADS)
+signoff-rev:
+	@passed=0; failed=0; failures=""; \
+	for step in signoff-lane-rev signoff-top-rev check-eco-changes; do \
+		echo "signoff-rev: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "signoff-rev: failed steps:$$failures"; \
+	echo "signoff-rev: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
