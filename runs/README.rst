@@ -171,6 +171,36 @@ the fix.
      - 1 router marker (M2 spacing); deck clean on 270 of 1,350 windows; 19 LVS shorts
      - 123,156 with macros and fill
      - 2026-12-24-top-pin-band
+   * - top, full lane abstract, 36 M7 pairs, cloned gates and clock trunk, repair at global route (run 13)
+     - 72b1810
+     - global route (stopped in hold repair)
+     - -67.5 after the tree, -366.2 at global route, -191.1 after setup repair
+     - -127,677 after the tree, -154,127 at global route
+     - +15 after the tree's repair, -101.7 at global route
+     - 269 after ten rounds
+     - not run
+     - not measured
+     - 2026-12-24-top-trunk
+   * - top run 13 with the row-scale capture out of the merge box (run 14, build/top_b)
+     - 48cfe65
+     - global route
+     - -73.0 after the tree, -295.4 at global route, -104.6 after repair
+     - -127,317 after the tree, -41,157 at global route, -14,645 after repair
+     - +15 after the tree's repair, -20.2 at global route, +2.1 after repair
+     - 0
+     - not run
+     - not measured
+     - 2026-12-24-top-trunk
+   * - late revision's ECO round on a copy of top run 12
+     - 2fe0e2c
+     - ECO before detailed route (stopped at a 12 GB limit)
+     - -553.7 (whole design, revision constraints)
+     - n/a
+     - not measured
+     - n/a
+     - not run
+     - 315 of 67,815 cells changed (0.46%)
+     - 2026-12-24-eco-revision
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

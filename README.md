@@ -11,15 +11,19 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 32 SRAMs in all. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Routed top, 444 x 296 um, from the flow's final report](runs/top_routed.png)
+![Routed top of run 12, 444 x 296 um, from the flow's final report](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and each has
-a whole sign-off run in both modes. The lane's run leaves setup (-13.8 ps),
-hold (-1.5 ps), one clock port skew and the scan enable's slew open. The
-top's run (record 2026-12-24-top-pin-band) leaves setup (-466.2 ps at SS),
-hold (-143.7 ps at FF), clock port skew and slew, signal slew, IR drop
-(9.73%), one routing marker and 19 LVS shorts where the top was routed on
-an older lane abstract. The open items are listed in `signoff/pending`.
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels of the base are routed to GDS (top run 12, lane rebuild), and each has
+a whole sign-off run in both modes (SIGNOFF OPEN). The top's flow has since
+been rebuilt at its causes (record 2026-12-24-top-trunk): a clock trunk of
+equal branches to the lanes with cloned clock gates, repair after global
+route, a grid with M7 straps in every free section, and a lane abstract that
+obstructs the whole lane. Its newest run (run 14) has reached global route
+with no overflow, setup -104.6 ps and hold +2.1 ps (estimate), and has not
+been routed. The late revision's scripts exist and have run up to the
+detailed route on a copy of run 12 only. The open items, with their figures,
+are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -31,20 +35,21 @@ an older lane abstract. The open items are listed in `signoff/pending`.
 | Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS -4.8 ps, TNS -78.5 ps (`make top-timing`, ideal clocks, estimate) | top placement, run 10 of record 2026-12-24-top-route, ed9c465 |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup -13.8 ps at SS (17 endpoints), hold -1.5 ps at FF (2 endpoints) | lane sign-off, 24ec023 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
-| Top global route | no overflow | 94 in ten rounds after the tree, left to the detailed router; 1 router marker after 64 rounds (record 2026-12-24-top-pin-band) | top run 12, 64d9276 |
-| Top routed, func | setup and hold >= 0 at SS and FF | setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints) | top sign-off, run 12, 3af72ab |
+| Top global route | no overflow | 0 after repair (run 14); 94 in run 12, left to the detailed router, 1 router marker after 64 rounds | top run 14, 48cfe65; top run 12, 64d9276 |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 14 at global route after repair: setup -104.6 ps, hold +2.1 ps (estimate, not routed) | top sign-off, run 12, 3af72ab; top run 14, 48cfe65 |
 | Top LVS | no short, no open | 19 shorts in the lanes' edge strips (older lane abstract) | top sign-off, run 12, 3af72ab |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
 | Free M7 tracks at the top | at least a third | 71.9% of M7 tracks free, no shape inside the 6 bands (routed top) | `make check-m7-tracks`, run 12, e01abfa |
-| Outline | near 1.5:1 | 444.312 x 296.190 um (1.500) | top floorplan, 810b663 |
+| Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
 | SLVT cells | at most 35% | lane 5.4%, top 4.3%, all 5.1% (final netlists) | `make check-slvt`, run 12, 3af72ab |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
-| Cells, top | 30,000 planned (1.5x allowed at synthesis) | 44,597 | top synthesis, 8e03e5e |
+| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not built: the ECO round on a copy of run 12 changed 315 of 67,815 cells (0.46%) and stopped in its detailed route at a 12 GB limit | record 2026-12-24-eco-revision, 2fe0e2c |
+| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 44,577 | top sign-off, 3d10cdc |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, 24ec023; `make top-scan-shift`, run 12, 3af72ab |
-| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed: 851.0 ps insertion, 370.4 ps skew (lanes 0 and 3 about 150 ps after lanes 1 and 2); lane alone 365 ps mean, 82 ps skew | `make check-clock-flat`, run 12, 3af72ab; lane sign-off 24ec023 |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top 9.73% at bank 10 | lane sign-off 24ec023; top sign-off, run 12, 3af72ab |
+| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed run 12: 851.0 ps insertion, 370.4 ps skew; run 14 at the tree stage (estimate): lane pins within 1 ps of each other at 284 ps, lane registers 527 to 636 ps with the lane view, top registers 542 to 646 ps (1% to 99%), 680.5 ps at most; the lane alone spans 243 to 352 ps | `make check-clock-flat`, run 12, 3af72ab; top run 14, 48cfe65 |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top 9.73% at bank 10 with six M7 pairs; the new grid (36 pairs) is not measured until the top is routed | lane sign-off 24ec023; top sign-off, run 12, 3af72ab |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off 24ec023 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off 24ec023 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | func SS setup -467.4 ps, func FF hold -143.9 ps, shift hold -50.7 ps (SS) and -39.0 ps (FF) | `make check-flat-timing`, run 12, 3af72ab |
@@ -56,22 +61,34 @@ run table and the record of each run that decided something.
 
 ## Status
 
-Closed: the specification and review table, the RTL of both levels at full
-size (`EXTRACT_UNITS` = 2), the reference model and the self-checking bench
-(12 runs), coverage and mutants, constraints for the func and shift modes,
-both levels placed at 909 ps with setup met, scan chains stitched by location
-at both levels with a shift simulation of each, both levels' clock trees,
-routing, GDS and whole sign-off runs, the lane's views, the top's crossing
-list, flat timing, flat clock, SLVT and M7 checks on the routed levels, and
-the floorplan, placement, chain and four-state checks with their failing
-cases.
+Closed: the specification and review table (rows S5 and S6 reviewed by a
+reviewer outside both changes, no failing case), the RTL of both levels at
+full size (`EXTRACT_UNITS` = 2), the reference model and the self-checking
+bench (12 runs), coverage and mutants, constraints for the func and shift
+modes and the revision's, both levels placed at 909 ps with setup met, scan
+chains stitched by location at both levels with a shift simulation of each,
+both levels' clock trees, routing, GDS and whole sign-off runs, the lane's
+views, the top's crossing list, flat timing, flat clock, SLVT and M7 checks
+on the routed levels, the floorplan, placement, chain, four-state and
+changed-cell checks with their failing cases, and `make handoff` for the
+base.
 
-Open: the lane's last setup, hold, port skew and scan-enable slew misses,
-which the ECO stage is for; the top's timing (no repair after global route),
-its clock tree (lanes 0 and 3 late, registers spread over 276 ps), signal
-slew, IR drop at the bank row, and the LVS shorts from the older lane
-abstract, for which the top must be routed again on the final abstract
-(`make top-lane-abstract`, or a rebuild from floorplan); the ECO revisions.
+Open: the lane's tree (its own spread of 109 ps exceeds the flat skew
+budget) and its last setup, hold, port skew and scan-enable slew misses; the
+top's detailed route on the new flow (run 14), and with it the routed
+timing, clock, slew, IR drop, LVS and routing figures; the clock-gate enable
+paths (-73 ps at the scale queue's beat gate); seven surviving mutants, each
+argued equivalent or unreachable in the review table; the late revision's
+database, sign-off and views, which wait for a closed base; a clean
+`make signoff` run, which has not been made.
+
+## Release
+
+Release 1.0 has not been made. No clean `make signoff` run has been made,
+and the targets in `signoff/pending` have not yet had three attempts each at
+their causes. The hand-off views can be built from the best routed database
+of each level with `make handoff`; the base's were last built from top run 12
+(record 2026-12-24-handoff).
 
 ## RTL freeze
 
@@ -102,8 +119,9 @@ and chain checks and its early sign-off run, the top's synthesis and its early
 run, the floorplan and chain checks' failing case. `scripts/xcheck.sh` runs
 the four-state check. `make signoff` builds both levels to GDS and runs the
 sign-off command at each level and the project's own checks (scan shift,
-four-state, flat timing, flat clock, SLVT share, free M7 tracks, floorplan);
-it runs outside CI.
+four-state, flat timing, flat clock, SLVT share, free M7 tracks, floorplan),
+then the late revision's ECO, its sign-off runs and changed-cell count, and
+the hand-off views of both revisions; it runs outside CI.
 
 ## Build
 
@@ -116,6 +134,9 @@ it runs outside CI.
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing with the lane abstract step, and GDS |
 | `make top-lane-abstract` | gives the routed top the lane's final abstract and routes again the nets that reach into it |
 | `make top-congestion-picture`, `top-picture`, `routed-pictures` | congestion, placement and routed pictures under `runs/` |
+| `make top-rev`, `check-eco-changes`, `signoff-rev` | the late revision by ECO on the routed base in `build/top_rev`, its changed-cell count and its sign-off runs |
+| `make eco-sdc` | the revision's SDC, generated from the base's into `eco/` |
+| `make handoff` (`HANDOFF_REVISIONS=base`) | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of each revision and level in `build/handoff` |
 | `TRIAL=_x` | runs a level's flow in `build/LEVEL_x`, from results copied there |
 | `make lane-do-STEP`, `top-do-STEP` | one flow step (for example `top-do-4_1_cts`) without remaking its inputs |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's final netlist (`LANE_SCAN_ODB`, `TOP_SCAN_ODB` for others) |
