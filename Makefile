@@ -394,6 +394,7 @@ lane-eco: $(KIT_COPIES)
 top-eco: $(KIT_COPIES)
 	$(call eco_round,top,$(TOP_ECO_BASE))
 
-# late revision by timing ECO, and hand-off views of both revisions
+# lane clock arrivals, late revision by timing ECO, and hand-off views of both revisions
+include mk/lane_tree.mk
 include mk/eco.mk
 include mk/handoff.mk

@@ -23,22 +23,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# Hardened blocks bring their own tree, and the tree builder would balance the whole register tree
-# against their view latency. Their clock pins come off the clock net too, and join the register tree
-# after it is built at the point whose latency, with the block's own, meets the registers' median.
-set ::block_clock_pins {}
-if {[info exists ::env(BLOCK_MASTERS)]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(BLOCK_MASTERS)} {
-      continue
-    }
-    set iterm [$inst findITerm $::env(BLOCK_CLOCK_PIN)]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    lappend ::block_clock_pins [list [$inst getName] [$net getName]]
-    $iterm disconnect
+# scan input port buffers
+# The chains are stitched after the flow has buffered the ports, so a scan input can reach its first
+# flop directly. Each such input gets a buffer of its own beside its pin.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set index 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
   }
-  puts "pre_cts: [llength $::block_clock_pins] block clock pins taken off the tree"
+  set net [$bterm getNet]
+  set sinks [lmap iterm [$net getITerms] {
+    expr {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_in_buffer_$index]
+  set buffer_net [odb::dbNet_create $block scan_in_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+puts "pre_cts: $index scan inputs buffered"
+
+# scan enable tree and clock leaves
+source $::env(PROJECT_DIR)/flow/lane/clusters.tcl
+source $::env(PROJECT_DIR)/flow/lane/scan_enable.tcl
+source $::env(PROJECT_DIR)/flow/lane/clock_leaves.tcl

@@ -53,17 +53,37 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
+# Every register is clocked from a leaf beside it (flow/lane/clock_leaves.tcl): a clone of its clock gate
+# for each cluster of 14 registers within 30 um, or a leaf buffer on the free clock, so the tree builder
+# balances only leaves. Its clusters of 12 leaves within 20 um keep the clock pin slew under 50 ps at TT.
+# Its leaf buffers are then resized toward the later registers (flow/lane/tree_balance.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export SRAM_MASTERS = fakeram7_128x64
 export SRAM_CLOCK_PINS = clk
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 30
-# A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT. The tree builder's
-# delay buffers ahead of the register tree overshot the clock-gated branches by 100 ps at SS in the routed
-# lane, so only half are asked for. The lane's root still got seven of them, as before.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate 0.5
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
+export CLOCK_PORT = clk
+export CLOCK_LEAF_SIZE = 14
+export CLOCK_LEAF_SPAN = 30
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
+export CLOCK_BALANCE_SIZES = BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R
+export CLOCK_BALANCE_PERCENTILE = 75
+export CLOCK_BALANCE_TOLERANCE = 4
+export CLOCK_BALANCE_MAX_SLEW = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)}
+
+# scan enable
+# The scan enable is rebuilt ahead of the tree (flow/lane/scan_enable.tcl) in leaves of 24 SE pins.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_LEAF_SIZE = 24
+export SCAN_ENABLE_LEAF_SPAN = 30
+export SCAN_ENABLE_LEAF_BUFFER = BUFx6f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 12
+export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
