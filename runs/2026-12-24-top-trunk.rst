@@ -191,3 +191,18 @@ the period short; it read -104.6 ps after the last incremental route), so the gr
 sign-off figures are not measured on the new flow. The flat targets cannot
 be met with this lane: its own tree spans 243 to 352 ps, 109 ps, more than
 the whole 100 ps skew budget, and lane registers reach 636 ps against 595 ps.
+
+Runs 13 and 14 were built on the views of the lane before its new tree
+(record 2026-12-24-lane-tree), whose registers the view gives 243 to 352 ps
+after the lane pin. The new lane's registers lie at 268.6 to 304.5 ps
+(mean 284.7 ps, routed), so the top's branches must be balanced again on its
+views, and the flat insertion would then be about 284 + 305 = 589 ps at the
+latest lane register against 595 ps, with the top's own tail (680.5 ps at
+most in run 14) the part left to bring down.
+
+Known weaknesses: the top's gate cloning (``flow/common/clone_clock_gates.tcl``,
+ICGx1, clusters of 12) and the lane's (``flow/lane/clusters.tcl`` and
+``clock_leaves.tcl``, ICGx4, clusters of 14) are two pieces of code for one
+job, and the bank and SRAM clock buffers are hung by two copies of the same
+procedure (``flow/top/post_cts.tcl`` and ``flow/common/post_cts.tcl``), which
+have since drifted apart (the lane's hangs an SRAM beside a gate leaf too).

@@ -201,6 +201,16 @@ the fix.
      - not run
      - 315 of 67,815 cells changed (0.46%)
      - 2026-12-24-eco-revision
+   * - lane, gate clones at the leaves, scan enable tree, leaf buffers sized (build/lane_b, second lane)
+     - dfb013c
+     - final, whole sign-off run
+     - -0.3 at SS (sign-off; first lane +5.2)
+     - 0 (flow)
+     - +8.8 at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 6,271
+     - 2026-12-24-lane-tree
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -19,7 +19,10 @@ a whole sign-off run in both modes (SIGNOFF OPEN). The top's flow has since
 been rebuilt at its causes (record 2026-12-24-top-trunk): a clock trunk of
 equal branches to the lanes with cloned clock gates, repair after global
 route, a grid with M7 straps in every free section, and a lane abstract that
-obstructs the whole lane. Its newest run (run 14) has reached global route
+obstructs the whole lane. The lane's tree was rebuilt the same way, with every register
+on a gate clone or leaf buffer beside it, and the routed lane has 35.9 ps of
+skew (record 2026-12-24-lane-tree). The top's newest run (run 14), built on
+the lane's older views, has reached global route
 with no overflow, setup -104.6 ps and hold +2.1 ps (estimate), and has not
 been routed. The late revision's scripts exist and have run up to the
 detailed route on a copy of run 12 only. The open items, with their figures,
@@ -33,7 +36,7 @@ are listed in `signoff/pending`.
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
 | Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS -4.8 ps, TNS -78.5 ps (`make top-timing`, ideal clocks, estimate) | top placement, run 10 of record 2026-12-24-top-route, ed9c465 |
-| Lane routed, func | setup and hold >= 0 at SS and FF | setup -13.8 ps at SS (17 endpoints), hold -1.5 ps at FF (2 endpoints) | lane sign-off, 24ec023 |
+| Lane routed, func | setup and hold >= 0 at SS and FF | lane with gate clones at the leaves: setup -0.3 ps at SS (1 endpoint), hold +8.8 ps at FF; before it -13.8 ps and -1.5 ps | lane sign-off of record 2026-12-24-lane-tree (build/lane_b), dfb013c; lane sign-off, 24ec023 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
 | Top global route | no overflow | 0 after repair (run 14); 94 in run 12, left to the detailed router, 1 router marker after 64 rounds | top run 14, 48cfe65; top run 12, 64d9276 |
 | Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 14 at global route after repair: setup -104.6 ps, hold +2.1 ps (estimate, not routed) | top sign-off, run 12, 3af72ab; top run 14, 48cfe65 |
@@ -48,7 +51,7 @@ are listed in `signoff/pending`.
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 44,577 | top sign-off, 3d10cdc |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, 24ec023; `make top-scan-shift`, run 12, 3af72ab |
-| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed run 12: 851.0 ps insertion, 370.4 ps skew; run 14 at the tree stage (estimate): lane pins within 1 ps of each other at 284 ps, lane registers 527 to 636 ps with the lane view, top registers 542 to 646 ps (1% to 99%), 680.5 ps at most; the lane alone spans 243 to 352 ps | `make check-clock-flat`, run 12, 3af72ab; top run 14, 48cfe65 |
+| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed run 12: 851.0 ps insertion, 370.4 ps skew; run 14 at the tree stage (estimate): lane pins within 1 ps of each other at 284 ps, lane registers 527 to 636 ps with the lane view, top registers 542 to 646 ps (1% to 99%), 680.5 ps at most; the lane alone spanned 243 to 352 ps, and with gate clones at its leaves spans 268.6 to 304.5 ps (35.9 ps skew, routed) | `make check-clock-flat`, run 12, 3af72ab; top run 14, 48cfe65; lane sign-off of record 2026-12-24-lane-tree, dfb013c |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top 9.73% at bank 10 with six M7 pairs; the new grid (36 pairs) is not measured until the top is routed | lane sign-off 24ec023; top sign-off, run 12, 3af72ab |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off 24ec023 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off 24ec023 |
@@ -73,9 +76,10 @@ on the routed levels, the floorplan, placement, chain, four-state and
 changed-cell checks with their failing cases, and `make handoff` for the
 base.
 
-Open: the lane's tree (its own spread of 109 ps exceeds the flat skew
-budget) and its last setup, hold, port skew and scan-enable slew misses; the
-top's detailed route on the new flow (run 14), and with it the routed
+Open: the lane's last setup miss (-0.3 ps) and the slew of 12 clone enable
+pins, on the lane rebuilt with gate clones at its leaves (skew 35.9 ps, port
+skew and scan-enable slew now met), whose views the top has not yet been
+built on; the top's detailed route on the new flow (run 14), and with it the routed
 timing, clock, slew, IR drop, LVS and routing figures; the clock-gate enable
 paths (-73 ps at the scale queue's beat gate); seven surviving mutants, each
 argued equivalent or unreachable in the review table; the late revision's
