@@ -15,8 +15,17 @@ the tree-stage abstract (1.044 um strips), and the top's router ran M2 and M3
 wires in those strips over the lanes' own shapes: 19 LVS shorts and one M2
 spacing marker. ``flow/lane/views.tcl`` now obstructs M1 to M5 over the
 whole outline (the pins lie inside it on the north and south edges, as
-before), and run 13 was floorplanned on that abstract. The Liberty views did
-not change (byte for byte).
+before). The Liberty views did not change (byte for byte).
+
+Runs 13 and 14 did not get it. They were started with the flow's single
+steps from run 12's synthesis database, and ``1_synth.odb`` carries the lane
+master that synthesis read, the tree-stage abstract with its 1.044 um strips.
+The flow's floorplan step reads the masters from that database and not from
+the LEF. This was found only after run 14's detailed route, when the abstract
+step (``make top-lane-abstract``) reported the difference and began to route
+again the 6,199 nets that reach the lanes; it was stopped. A build in make's
+order (``make signoff``, or ``top-synth`` after ``lane-final-views``) reads
+the final abstract; single steps on an older synthesis database do not.
 
 Grid
 ----
@@ -185,10 +194,20 @@ enable comes from a free register clocked with those registers, so every
 enable path starts about one gate delay short. This is the next class to
 read.
 
-Not run in this record: the detailed route of runs 13 and 14 (the session's
-time did not allow it after global route, and run 14's setup is still 11% of
-the period short; it read -104.6 ps after the last incremental route), so the grid's drop, LVS, the routed clock and the
-sign-off figures are not measured on the new flow. The flat targets cannot
+Run 14 was then routed in detail at ten threads, although its setup was
+still 11% of the period short (-104.6 ps after the last incremental route),
+so that the routed database would be there for the sign-off figures. It is
+routed on the tree-stage lane abstract (see Lane abstract), so its LVS can
+show the same kind of shorts as run 12's. The router reached 0 violations after 18 rounds in 71 minutes, at a peak of
+28.4 GB:
+
+.. code-block:: text
+
+   27397, 5228, 4108, 419, 166, 135, 103, 55, ... 0 (round 17)
+
+Not run in this record: run 13's detailed route, and run 14's sign-off runs,
+so the grid's drop, LVS, the routed clock and the sign-off figures are not
+measured on the new flow. The flat targets cannot
 be met with this lane: its own tree spans 243 to 352 ps, 109 ps, more than
 the whole 100 ps skew budget, and lane registers reach 636 ps against 595 ps.
 

@@ -181,14 +181,14 @@ the fix.
      - not run
      - not measured
      - 2026-12-24-top-trunk
-   * - top run 13 with the row-scale capture out of the merge box (run 14, build/top_b)
+   * - top run 13 with the row-scale capture out of the merge box (run 14, build/top_b, tree-stage lane abstract)
      - 48cfe65
-     - global route
+     - detailed route, 0 violations in 71 minutes at ten threads
      - -73.0 after the tree, -295.4 at global route, -104.6 after repair
      - -127,317 after the tree, -41,157 at global route, -14,645 after repair
      - +15 after the tree's repair, -20.2 at global route, +2.1 after repair
      - 0
-     - not run
+     - 0 router violations; not signed off
      - not measured
      - 2026-12-24-top-trunk
    * - late revision's ECO round on a copy of top run 12

@@ -19,12 +19,13 @@ a whole sign-off run in both modes (SIGNOFF OPEN). The top's flow has since
 been rebuilt at its causes (record 2026-12-24-top-trunk): a clock trunk of
 equal branches to the lanes with cloned clock gates, repair after global
 route, a grid with M7 straps in every free section, and a lane abstract that
-obstructs the whole lane. The lane's tree was rebuilt the same way, with every register
+obstructs the whole lane (runs 13 and 14 still carry the older abstract from
+run 12's synthesis database). The lane's tree was rebuilt the same way, with every register
 on a gate clone or leaf buffer beside it, and the routed lane has 35.9 ps of
 skew (record 2026-12-24-lane-tree). The top's newest run (run 14), built on
 the lane's older views, has reached global route
-with no overflow, setup -104.6 ps and hold +2.1 ps (estimate), and has not
-been routed. The late revision's scripts exist and have run up to the
+with no overflow, setup -104.6 ps and hold +2.1 ps (estimate), and routed
+in detail to 0 violations; it has had no sign-off run. The late revision's scripts exist and have run up to the
 detailed route on a copy of run 12 only. The open items, with their figures,
 are listed in `signoff/pending`.
 
@@ -79,7 +80,7 @@ base.
 Open: the lane's last setup miss (-0.3 ps) and the slew of 12 clone enable
 pins, on the lane rebuilt with gate clones at its leaves (skew 35.9 ps, port
 skew and scan-enable slew now met), whose views the top has not yet been
-built on; the top's detailed route on the new flow (run 14), and with it the routed
+built on; a top built in make's order on the final lane abstract and views, and with it the routed
 timing, clock, slew, IR drop, LVS and routing figures; the clock-gate enable
 paths (-73 ps at the scale queue's beat gate); seven surviving mutants, each
 argued equivalent or unreachable in the review table; the late revision's
