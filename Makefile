@@ -1,5 +1,10 @@
 PROJECT_DIR := $(CURDIR)
 NUM_CORES ?= 8
+# Each level's database of record. The ECO rounds (make lane-eco, top-eco) write theirs under
+# build/LEVEL_eco; the lane's round has not yet routed clean (runs/2026-12-24-closure-rounds.rst), so the
+# records are the flow's final databases.
+LANE_RECORD = build/lane/results/6_final
+TOP_RECORD = build/top/results/6_final
 # A trial runs in build/LEVEL$(TRIAL), from results copied there (make top-do-3_3_place_gp TRIAL=_b).
 TRIAL ?=
 
@@ -139,8 +144,8 @@ top-check-placed:
 	grep -q 'check_floorplan top: 0 failed' build/top/logs/check_placed.log
 
 # scan shift through every chain of the final netlists; each bad run must fail on its planted fault
-LANE_SCAN_ODB ?= build/lane/results/6_final.odb
-TOP_SCAN_ODB ?= build/top/results/6_final.odb
+LANE_SCAN_ODB ?= $(LANE_RECORD).odb
+TOP_SCAN_ODB ?= $(TOP_RECORD).odb
 lane-scan-shift:
 	SCAN_ODB=$(LANE_SCAN_ODB) scripts/scan_shift.sh lane
 lane-scan-shift-bad:
@@ -176,8 +181,8 @@ top-congestion-picture:
 
 # routed pictures, shrunk from the flow's final report (reports/final_all.webp.png), committed under runs/
 routed-pictures:
-	convert build/top/reports/final_all.webp.png -resize 800x -colors 64 runs/top_routed.png
-	convert build/lane/reports/final_all.webp.png -resize x500 -colors 64 runs/lane_routed.png
+	convert $(dir $(TOP_RECORD))../reports/final_all.webp.png -resize 800x -colors 64 runs/top_routed.png
+	convert $(dir $(LANE_RECORD))../reports/final_all.webp.png -resize x500 -colors 64 runs/lane_routed.png
 
 top-early:
 	signoff run signoff/sculptor.toml --early $(TOP_PLACED) --out build/signoff/top_early
@@ -199,10 +204,11 @@ ci-place: $(KIT_COPIES)
 LANE_VIEW_ODB ?= $(LANE_PLACED)
 LANE_VIEW_SPEF ?=
 LANE_VIEW_TREE ?= 0
+LANE_VIEW_DIR ?= build/lane/views
 lane-views:
 	for corner in SS TT FF; do \
 		$(call orfs,lane) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_ODB=$(PROJECT_DIR)/$(LANE_VIEW_ODB) VIEW_DIR=$(PROJECT_DIR)/build/lane/views \
+			VIEW_CORNER=$$corner VIEW_ODB=$(PROJECT_DIR)/$(LANE_VIEW_ODB) VIEW_DIR=$(PROJECT_DIR)/$(LANE_VIEW_DIR) \
 			VIEW_SPEF=$(if $(LANE_VIEW_SPEF),$(PROJECT_DIR)/$(LANE_VIEW_SPEF)) VIEW_TREE=$(LANE_VIEW_TREE) \
 			SCULPTOR_MODEL_VIEWS=1 || exit 1; \
 	done
@@ -211,9 +217,9 @@ lane-views:
 lane-cts-views:
 	$(MAKE) lane-views LANE_VIEW_ODB=build/lane/results/4_cts.odb LANE_VIEW_TREE=1
 
-# hand-off views of the routed lane, which the top then uses
+# hand-off views of the lane of record, which the top then uses
 lane-final-views:
-	$(MAKE) lane-views LANE_VIEW_ODB=build/lane/results/6_final.odb LANE_VIEW_SPEF=build/lane/results/6_final.spef
+	$(MAKE) lane-views LANE_VIEW_ODB=$(LANE_RECORD).odb LANE_VIEW_SPEF=$(LANE_RECORD).spef
 
 # continuous integration
 # Every step runs even after a failure, so that one run shows them all. The top's synthesis needs the
@@ -269,8 +275,8 @@ signoff:
 # project checks on the final databases
 # Each prints its figures and ends on one PASS or FAIL line. The default inputs are what the flow's
 # final stage writes.
-LANE_FINAL = build/lane/results/6_final
-TOP_FINAL = build/top/results/6_final
+LANE_FINAL = $(LANE_RECORD)
+TOP_FINAL = $(TOP_RECORD)
 LANE_NETLIST ?= $(LANE_FINAL).v
 TOP_NETLIST ?= $(TOP_FINAL).v
 LANE_SPEF ?= $(LANE_FINAL).spef
@@ -369,6 +375,12 @@ LANE_ECO_BASE ?= build/lane/results/6_final
 TOP_ECO_BASE ?= build/top/results/6_final
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 15
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+# share of the failing endpoints that setup repair works on, in percent; the top's round at global route
+# took 24 minutes at 20
+LANE_ECO_REPAIR_TNS ?= 100
+TOP_ECO_REPAIR_TNS ?= 20
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 # 1 routes every net again from its guides, 0 only the nets that the round changed
 ECO_REROUTE_ALL ?= 0
@@ -383,16 +395,16 @@ define eco_round
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_ODB=$(abspath $(2)).odb ECO_SPEF=$(abspath $(2)).spef ECO_SDC=$(abspath $(2)).sdc \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-		ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(3) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds
 	cp build/$(1)_eco/results/6_1_fill.sdc build/$(1)_eco/results/6_final.sdc
 endef
 
 .PHONY: lane-eco top-eco
 lane-eco: $(KIT_COPIES)
-	$(call eco_round,lane,$(LANE_ECO_BASE))
+	$(call eco_round,lane,$(LANE_ECO_BASE),$(LANE_ECO_REPAIR_TNS))
 top-eco: $(KIT_COPIES)
-	$(call eco_round,top,$(TOP_ECO_BASE))
+	$(call eco_round,top,$(TOP_ECO_BASE),$(TOP_ECO_REPAIR_TNS))
 
 # lane clock arrivals, late revision by timing ECO, and hand-off views of both revisions
 include mk/lane_tree.mk

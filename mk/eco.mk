@@ -1,8 +1,8 @@
 # late revision by timing ECO on the closed base
 # The revision of each level lives in build/LEVEL_rev. Its inputs are the base's final results, which
 # can be pointed elsewhere (make top-rev TOP_REV_BASE=/path/to/top/results/6_final).
-TOP_REV_BASE ?= build/top/results/6_final
-LANE_REV_BASE ?= build/lane/results/6_final
+TOP_REV_BASE ?= $(TOP_RECORD)
+LANE_REV_BASE ?= $(LANE_RECORD)
 LANE_REV_VIEWS ?= build/lane/views
 # sign-off's own extraction of the base, one SPEF a corner; the base's 6_final.spef stands in for a
 # corner that is missing
@@ -97,7 +97,7 @@ check-eco-changes-bad:
 
 # sign-off of both revisions, the lane's first, since the top's run reads it
 # Other databases are named with the configurations' variables, as in
-# REV_SIGNOFF_ARGS="-D base=/path/to/top/results -D lane=/path/to/lane".
+# REV_SIGNOFF_ARGS="-D base=/path/to/top/results -D lane=/path/to/lane/results -D views=/path/to/lane/views".
 REV_SIGNOFF_ARGS ?=
 REV_LANE_SIGNOFF_ARGS ?=
 signoff-lane-rev:

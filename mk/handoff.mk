@@ -7,8 +7,8 @@ HANDOFF_REVISIONS ?= base rev
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS = SS TT FF
 
-HANDOFF_BASE_LANE ?= build/lane/results/6_final
-HANDOFF_BASE_TOP ?= build/top/results/6_final
+HANDOFF_BASE_LANE ?= $(LANE_RECORD)
+HANDOFF_BASE_TOP ?= $(TOP_RECORD)
 HANDOFF_REV_LANE ?= build/lane_rev/results/6_final
 HANDOFF_REV_TOP ?= build/top_rev/results/6_final
 HANDOFF_BASE_LANE_CONFIG ?= signoff/sculptor_lane.toml

@@ -3,15 +3,17 @@ name = "sculptor_eco"
 design = "designs/sculptor.json"
 patience = 4
 
-# The late revision of the top, made by eco/sculptor_eco.tcl on the closed base (make top-rev). Both the
-# base and its revision can be pointed elsewhere: signoff run ... -D base=DIR -D lane=DIR.
+# The late revision of the top, made by eco/sculptor_eco.tcl on the closed base (make top-rev). Each
+# folder can be pointed elsewhere: signoff run ... -D base=DIR -D lane=DIR.
 [vars]
+synthesis = "build/top/results"
 base = "build/top/results"
 revision = "build/top_rev/results"
-lane = "build/lane"
+lane = "build/lane/results"
+views = "build/lane/views"
 
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$revision/6_final.odb"
 gds = "$revision/6_final.gds"
 
@@ -27,9 +29,9 @@ reason = "the revised floorplan moves the sideband pins from the east end of the
 # The lane master is the base's (signoff/sculptor_lane_eco.toml).
 [[macro]]
 name = "sculptor_lane"
-lef = "$lane/views/sculptor_lane.lef"
-gds = "$lane/results/6_final.gds"
-lib = { slow = "$lane/views/sculptor_lane_SS.lib", typical = "$lane/views/sculptor_lane_TT.lib", fast = "$lane/views/sculptor_lane_FF.lib" }
+lef = "$views/sculptor_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$views/sculptor_lane_SS.lib", typical = "$views/sculptor_lane_TT.lib", fast = "$views/sculptor_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

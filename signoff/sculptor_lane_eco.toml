@@ -8,11 +8,12 @@ design = "designs/sculptor_lane.json"
 # compare a layout with itself, so [frozen] holds the database to the base's DEF, which the flow wrote
 # with it (make lane-rev counts the changes too).
 [vars]
+synthesis = "build/lane/results"
 lane = "build/lane/results"
 base = "build/lane/results"
 
 [files]
-synth = "$lane/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$lane/6_final.odb"
 gds = "$lane/6_final.gds"
 

@@ -3,7 +3,8 @@
 # clock pin is reached far ahead of its registers and the enable path loses that difference. Each gate is
 # cloned per cluster of its registers (halved along the longer side until a cluster holds at most
 # CLOCK_GATE_CLUSTER_SIZE sinks within CLOCK_GATE_CLUSTER_SPAN um), and every clone is placed at the
-# middle of its cluster with the original's clock, enable and test-enable nets.
+# middle of its cluster with the original's clock, enable and test-enable nets. Given a master, the
+# original and its clones take it.
 proc gate_clusters {sinks size span} {
   set boxes {}
   foreach sink $sinks {
@@ -31,8 +32,15 @@ proc gate_clusters {sinks size span} {
   return $done
 }
 
-proc clone_clock_gates {size span} {
+proc clone_clock_gates {size span {master_name ""}} {
   set block [ord::get_db_block]
+  set gate_master NULL
+  if {$master_name ne ""} {
+    set gate_master [[ord::get_db] findMaster $master_name]
+    if {$gate_master eq "NULL"} {
+      error "clone_clock_gates: no master $master_name"
+    }
+  }
   set dbu [$block getDefUnits]
   set span_dbu [expr {int($span * $dbu)}]
   set gates {}
@@ -56,6 +64,9 @@ proc clone_clock_gates {size span} {
       }
     }
     set clusters [gate_clusters $sinks $size $span_dbu]
+    if {$gate_master ne "NULL"} {
+      $gate swapMaster $gate_master
+    }
     set master [$gate getMaster]
     set inputs {}
     foreach iterm [$gate getITerms] {

@@ -54,6 +54,7 @@ foreach corner $::env(CORNERS) {
 report_corners before
 
 # frozen clock tree
+set clock_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -61,8 +62,19 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
-      [$iterm getInst] setDoNotTouch 1
+      lappend clock_drivers [$iterm getInst]
     }
+  }
+}
+# A clock gate held as dont_touch stops buffering of its enable net (RSZ-3006), so the gates join the
+# frozen cells after slew repair, which sizes only the drivers of signal nets. Their masters and
+# places are compared after it.
+set clock_gates {}
+foreach inst [lsort -unique $clock_drivers] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst [[$inst getMaster] getName] [$inst getLocation]
+  } else {
+    $inst setDoNotTouch 1
   }
 }
 
@@ -76,8 +88,22 @@ set cells_before [cell_snapshot $block]
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# The routed wires break slew limits that the estimates at global route met (the lane's clone enables
+# read 350 ps against 320), so slew and capacitance are repaired first, on sign-off's parasitics.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+report_check_types -max_slew -max_capacitance -violators
+set changed_gates 0
+foreach {inst master location} $clock_gates {
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    incr changed_gates
+  }
+  $inst setDoNotTouch 1
+}
+if {$changed_gates} {
+  error "eco: slew repair changed $changed_gates clock gates"
+}
 # Frozen placement counts a removed cell, so no buffer is taken out.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # hold stragglers
@@ -209,5 +235,7 @@ foreach corner $::env(CORNERS) {
 }
 report_corners after
 
+# The round leaves the constraints as they were, and write_sdc stopped on them (STA-0341), so the base's
+# file is copied.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

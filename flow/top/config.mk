@@ -77,6 +77,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
+# The placer's timing-driven rounds size and buffer the design and, by default, keep those changes. On
+# the final lane views the second round kept 6,412 new buffers at 19% overflow, and the half-perimeter
+# wire length then grew from 0.95 to 2.64 mm in 63 iterations with no divergence caught: the
+# distributor's registers for lane 0 ended spread over the west end and the south strip. With the
+# changes discarded the placement converged at 0.86 mm, the distributor beside the lanes' north pins
+# (runs/2026-12-24-top-clock-slvt.rst). Repair after placement buffers the design in any case.
+export GPL_KEEP_OVERFLOW = 0
 # Repair puts repeaters on the straight line between lane pins, some over a lane, 25 um or more from
 # the nearest free site (DPL-0036 on a BUFx16f over lane 3 with the stock 27 um search).
 export DETAIL_PLACEMENT_ARGS = -max_displacement 60
@@ -89,7 +96,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/top/post_cts.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top/pre_cts.tcl
 export SRAM_MASTERS = fakeregfile_128x64
 export SRAM_CLOCK_PINS = wclk rclk
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+# The clock's buffers and gates are SLVT. With RVT the gated registers of the south strip came 641 ps
+# after clk (run 15 at the tree stage), over the flat insertion budget of 595 ps (plan, Clock
+# distribution).
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 30
 # A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT. The tree builder's
@@ -97,15 +107,15 @@ export CTS_CLUSTER_DIAMETER = 30
 # lane, so only half are asked for. The lane's root still got seven of them, as before.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate 0.5
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 # The lanes hang on a trunk of equal branches (flow/top/clock_trunk.tcl), and the top's registers are
 # balanced to the lanes' registers by delay buffers on the earlier branch (flow/top/post_cts.tcl).
 export BLOCK_MASTERS = sculptor_lane
 export BLOCK_CLOCK_PIN = clk
 export BLOCK_VIEW = $(LANE_VIEWS)/sculptor_lane_SS.lib
 export CLOCK_TRUNK_NET = clk
-export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
-export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_TRUNK_HEIGHT = 30
 export CLOCK_LEAF_HEIGHT = 9
@@ -114,7 +124,10 @@ export CLOCK_BALANCE_ROUNDS = 24
 # the delay of one BUFx4 in front of a trunk buffer at SS (33 to 34 ps at the tree stage of run 13)
 export CLOCK_DELAY_STEP = 34
 export CLOCK_BALANCE_TOLERANCE = 5
-# A gate drives its cluster without a buffer, so a cluster is kept to what an ICGx1 drives within the
-# clock slew limit.
-export CLOCK_GATE_CLUSTER_SIZE = 12
+# A gate drives its cluster without a buffer. Synthesis maps every gate to ICGx1, whose 12 registers
+# came 80 to 150 ps after the free ones of their region (run 15 at the tree stage). ICGx4 has the same
+# clock and enable pin loads as ICGx1 (2.06 and 0.40 fF at SS, RVT) and drives 16 registers within the
+# slew limit.
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_CLUSTER_SIZE = 16
 export CLOCK_GATE_CLUSTER_SPAN = 30

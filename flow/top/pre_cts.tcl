@@ -22,7 +22,7 @@ puts "pre_cts: [llength $::sram_clock_pins] bank clock pins taken off the tree"
 
 # clock gates
 source $::env(PROJECT_DIR)/flow/common/clone_clock_gates.tcl
-clone_clock_gates $::env(CLOCK_GATE_CLUSTER_SIZE) $::env(CLOCK_GATE_CLUSTER_SPAN)
+clone_clock_gates $::env(CLOCK_GATE_CLUSTER_SIZE) $::env(CLOCK_GATE_CLUSTER_SPAN) $::env(CLOCK_GATE_MASTER)
 
 # The tree builder takes net names as written, so every gated clock net gets a plain name.
 set gated_nets {}
