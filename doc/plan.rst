@@ -337,9 +337,14 @@ and 1 and between lanes 2 and 3 to the south strip. Each region of the top
 (the north strip and the two halves of the south strip) gets one trunk leaf
 for its clock gates and one for its free registers, and the tree builder
 builds only the local trees below those leaves. Every clock gate is cloned
-per cluster of at most 12 registers within 30 um and placed among them, so
-that a gated register comes one gate delay after the local tree, and the
-gate's enable is timed against nearly the same clock as its registers.
+per cluster of at most 16 registers within 30 um, as an ICGx4, and placed
+among them, so that a gated register comes one gate delay after the local
+tree, and the gate's enable is timed against nearly the same clock as its
+registers. ICGx4 has the clock and enable pin loads of the ICGx1 that
+synthesis maps, and drives its cluster within the clock slew limit. The
+trunk's buffers, the local trees' buffers, the gates and the banks' clock
+buffers are SLVT: with RVT, the south strip's gated registers came 641 ps
+after ``clk`` at the tree stage (run 15's first tree), over the budget below.
 
 The top's registers are balanced to the lanes' registers, not to the lane
 pin. A lane register is reached at the lane pin's arrival plus the lane's
@@ -357,12 +362,12 @@ skew as follows.
    * - Part
      - Insertion (ps)
      - Skew (ps)
-   * - ``clk`` pin to lane pin (three trunk stages of 80 to 90 um)
-     - 250
+   * - ``clk`` pin to lane pin (three SLVT trunk stages of 80 to 90 um)
+     - 175
      - 5
    * - Lane internal, mean and spread
-     - 300
-     - 40
+     - 285
+     - 36
    * - Top local trees and gates, spread
      - 
      - 40
@@ -370,16 +375,17 @@ skew as follows.
      - 
      - 15
    * - Margin
-     - 45
-     - 
+     - 135
+     - 4
    * - Total
      - 595
      - 100
 
-The trunk's 250 ps is the estimate at the tree stage of run 13 (three
-BUFx16f or BUFx12 stages with 80 to 90 um of wire each, at about 75 ps a
-stage). The lane's internal spread is the larger part, so the lane's own tree
-must keep its registers within 40 ps of each other.
+The trunk's 175 ps is the estimate at the tree stage of run 15 (lane pins at
+174 to 177 ps before balance). The lane's figures are its routed sign-off
+at SS (registers 268.6 to 304.5 ps, mean 284.7 ps, with the constraints'
+driver at its clock pin). The lane's internal spread is the larger part, so
+the lane's own tree must keep its registers within 40 ps of each other.
 
 Configuration handshake
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -211,6 +211,26 @@ the fix.
      - 0 (router and deck)
      - 6,271
      - 2026-12-24-lane-tree
+   * - closure ECO round on the lane of record (slew repair first)
+     - 7c6e0a3
+     - ECO, full reroute after DRT-1231 (stopped at 141 violations)
+     - +10.2 before routing, -25.5 after (flow)
+     - 0 before routing
+     - +7.9 (slow), +12.0 (fast)
+     - n/a
+     - 141 router violations
+     - 286 cells added, 10 resized
+     - 2026-12-24-closure-rounds
+   * - lane of record, sign-off again with figures recorded (build/lane)
+     - 7c6e0a3
+     - whole sign-off run
+     - -0.3 at SS (sign-off)
+     - -0.3
+     - +8.2 (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 6,271
+     - 2026-12-24-lane-tree
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration
