@@ -74,6 +74,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top/post_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/top/fanout_trees.tcl
+export FANOUT_TREE_MIN = 200
+export FANOUT_TREE_CLUSTER = 24
+export FANOUT_TREE_SPAN = 40
+export FANOUT_TREE_BUFFER = BUFx6f_ASAP7_75t_R
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
