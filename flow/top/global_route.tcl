@@ -34,7 +34,11 @@ log_cmd estimate_parasitics -global_routing
 # Setup repair over every violating endpoint ran for more than 30 minutes on 1,649 endpoints with little
 # gain after the first few hundred (run 13), so it works on the worst share alone here.
 set ::env(TNS_END_PERCENT) $::env(GLOBAL_ROUTE_TNS_END_PERCENT)
-repair_timing_helper
+# Hold is repaired after the tree with its margin, and not here: in run 15 hold repair at this step
+# stopped gaining at -40.2 ps on a scan input of the bank writer and went on for 1,760 iterations
+# (27 minutes) while the total crept from -232 to -194 ps, and an iteration limit did not stop it. The
+# hold misses that routing leaves go to the ECO round on the routed database.
+repair_timing_helper -setup
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \

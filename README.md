@@ -13,21 +13,18 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 
 ![Routed top of run 12, 444 x 296 um, from the flow's final report](runs/top_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Both
-levels of the base are routed to GDS (top run 12, lane rebuild), and each has
-a whole sign-off run in both modes (SIGNOFF OPEN). The top's flow has since
-been rebuilt at its causes (record 2026-12-24-top-trunk): a clock trunk of
-equal branches to the lanes with cloned clock gates, repair after global
-route, a grid with M7 straps in every free section, and a lane abstract that
-obstructs the whole lane (runs 13 and 14 still carry the older abstract from
-run 12's synthesis database). The lane's tree was rebuilt the same way, with every register
-on a gate clone or leaf buffer beside it, and the routed lane has 35.9 ps of
-skew (record 2026-12-24-lane-tree). The top's newest run (run 14), built on
-the lane's older views, has reached global route
-with no overflow, setup -104.6 ps and hold +2.1 ps (estimate), and routed
-in detail to 0 violations; it has had no sign-off run. The late revision's scripts exist and have run up to the
-detailed route on a copy of run 12 only. The open items, with their figures,
-are listed in `signoff/pending`.
+The design is **not signed off**, and release 1.0 has not been made. The
+lane of record (record 2026-12-24-lane-tree) is routed to GDS and signs off
+but for two small misses (setup -0.3 ps on one endpoint, slew on 12 clone
+enable pins). Top run 15 is the first top built in make's order on that
+lane's final abstract and views (record 2026-12-24-top-clock-slvt): its
+clock is SLVT with ICGx4 gate clones, its placement now converges, and
+high-fanout nets get buffer trees. It reached global route with setup
+-62.1 ps after repair (estimate, run 14: -104.6 ps), and its detailed route
+was running when this was written; it has no sign-off run yet. The top of
+record for sign-off figures is still run 12. The late revision's scripts
+exist and have run up to the detailed route on a copy of run 12 only. The
+open items, with their figures, are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -36,11 +33,11 @@ are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS -4.8 ps, TNS -78.5 ps (`make top-timing`, ideal clocks, estimate) | top placement, run 10 of record 2026-12-24-top-route, ed9c465 |
-| Lane routed, func | setup and hold >= 0 at SS and FF | lane with gate clones at the leaves: setup -0.3 ps at SS (1 endpoint), hold +8.8 ps at FF; before it -13.8 ps and -1.5 ps | lane sign-off of record 2026-12-24-lane-tree (build/lane_b), dfb013c; lane sign-off, 24ec023 |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 15: WNS -26.3 ps on 186 endpoints after placement repair (ideal clocks, estimate); run 10: -4.8 ps (`make top-timing`) | top run 15, e9f7251; top run 10 of record 2026-12-24-top-route, ed9c465 |
+| Lane routed, func | setup and hold >= 0 at SS and FF | lane of record: setup -0.3 ps at SS (1 endpoint), hold +8.2 ps; the ECO round did not route clean (record 2026-12-24-closure-rounds) | lane sign-off, 4175d74 (database of dfb013c) |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
-| Top global route | no overflow | 0 after repair (run 14); 94 in run 12, left to the detailed router, 1 router marker after 64 rounds | top run 14, 48cfe65; top run 12, 64d9276 |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 14 at global route after repair: setup -104.6 ps, hold +2.1 ps (estimate, not routed) | top sign-off, run 12, 3af72ab; top run 14, 48cfe65 |
+| Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3); run 14: 0 after repair | top run 15, e9f7251 and later; top run 14, 48cfe65 |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 15 at global route after setup repair: -62.1 ps on 51 endpoints, hold -55.8 ps before routing (estimates, not routed) | top sign-off, run 12, 3af72ab; top run 15 |
 | Top LVS | no short, no open | 19 shorts in the lanes' edge strips (older lane abstract) | top sign-off, run 12, 3af72ab |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
@@ -52,7 +49,7 @@ are listed in `signoff/pending`.
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 44,577 | top sign-off, 3d10cdc |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, 24ec023; `make top-scan-shift`, run 12, 3af72ab |
-| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed run 12: 851.0 ps insertion, 370.4 ps skew; run 14 at the tree stage (estimate): lane pins within 1 ps of each other at 284 ps, lane registers 527 to 636 ps with the lane view, top registers 542 to 646 ps (1% to 99%), 680.5 ps at most; the lane alone spanned 243 to 352 ps, and with gate clones at its leaves spans 268.6 to 304.5 ps (35.9 ps skew, routed) | `make check-clock-flat`, run 12, 3af72ab; top run 14, 48cfe65; lane sign-off of record 2026-12-24-lane-tree, dfb013c |
+| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed run 12: 851.0 ps insertion, 370.4 ps skew; run 15 at the tree stage (estimate, SS): lane pins 171 to 174 ps, branch medians of the top's registers 396 to 421 ps, lanes' registers 405.5 ps with the lane view's 232.6 ps; the routed lane alone spans 268.6 to 304.5 ps (35.9 ps skew) | `make check-clock-flat`, run 12, 3af72ab; top run 15 (record 2026-12-24-top-clock-slvt); lane sign-off, 4175d74 |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top 9.73% at bank 10 with six M7 pairs; the new grid (36 pairs) is not measured until the top is routed | lane sign-off 24ec023; top sign-off, run 12, 3af72ab |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off 24ec023 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off 24ec023 |
@@ -69,7 +66,8 @@ Closed: the specification and review table (rows S5 and S6 reviewed by a
 reviewer outside both changes, no failing case), the RTL of both levels at
 full size (`EXTRACT_UNITS` = 2), the reference model and the self-checking
 bench (12 runs), coverage and mutants, constraints for the func and shift
-modes and the revision's, both levels placed at 909 ps with setup met, scan
+modes and the revision's, both levels placed at 909 ps within the
+placement bar of -45 ps (lane +18.2 ps, top run 15 -26.3 ps), scan
 chains stitched by location at both levels with a shift simulation of each,
 both levels' clock trees, routing, GDS and whole sign-off runs, the lane's
 views, the top's crossing list, flat timing, flat clock, SLVT and M7 checks
@@ -78,12 +76,12 @@ changed-cell checks with their failing cases, and `make handoff` for the
 base.
 
 Open: the lane's last setup miss (-0.3 ps) and the slew of 12 clone enable
-pins, on the lane rebuilt with gate clones at its leaves (skew 35.9 ps, port
-skew and scan-enable slew now met), whose views the top has not yet been
-built on; a top built in make's order on the final lane abstract and views, and with it the routed
-timing, clock, slew, IR drop, LVS and routing figures; the clock-gate enable
-paths (-73 ps at the scale queue's beat gate); seven surviving mutants, each
-argued equivalent or unreachable in the review table; the late revision's
+pins, which the ECO round fixed in timing but did not route clean (record
+2026-12-24-closure-rounds); top run 15's detailed route, and with it the
+routed timing, clock, slew, IR drop, LVS and routing figures on the final
+lane abstract; the hold misses left at global route (-55.8 ps before
+routing), for the ECO round; seven surviving mutants, each argued
+equivalent or unreachable in the review table; the late revision's
 database, sign-off and views, which wait for a closed base; a clean
 `make signoff` run, which has not been made.
 
