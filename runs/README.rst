@@ -231,6 +231,46 @@ the fix.
      - 0 (router and deck)
      - 6,271
      - 2026-12-24-lane-tree
+   * - top run 15, first tree: RVT clock, ICGx1 clones per 12 (make's order on the lane of record)
+     - a88743e
+     - tree stage (stopped in the tree's repair)
+     - -1,048.7 before the tree's repair
+     - -498,737 before the tree's repair
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - 2026-12-24-top-clock-slvt
+   * - top run 15, SLVT clock, ICGx4 clones per 16, placer keeping its timing rounds' changes (diverged)
+     - before 7c6e0a3
+     - tree stage
+     - -992.6 before and -541.8 after the tree's repair
+     - -432,747 before the tree's repair
+     - +15 after the tree's repair (48 hold buffers)
+     - not run
+     - not run
+     - not measured
+     - 2026-12-24-top-clock-slvt
+   * - top run 15, placer keeping no timing-round changes
+     - 7c6e0a3
+     - global route (stopped)
+     - -319.9 after placement repair, -282.2 after the tree's repair, -376.6 at global route
+     - -239,942 after the tree's repair
+     - +15 after the tree's repair (5,028 hold buffers)
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-24-top-clock-slvt
+   * - top run 15, buffer trees on nets over 200 loads (run of record)
+     - e9f7251, 4c63c07
+     - detailed route at 14 threads (running at this record)
+     - -26.3 after placement repair, -34.3 after the tree's repair, -181.4 at global route, -62.1 after setup repair
+     - -146 after the tree's repair, -36,945 at global route, -808 after repair
+     - +15 after the tree's repair (4,923 hold buffers), -55.8 at global route
+     - 8 (M4 5, M5 3)
+     - not yet
+     - not measured
+     - 2026-12-24-top-clock-slvt
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration
