@@ -115,15 +115,16 @@ Global route
      - -55.8
      - 8 (M4 5, M5 3)
    * - run 15, after design and setup repair (worst 20%)
-     - -62.1 (51 endpoints)
-     - -808 at the endpoints
-     - not repaired here
-     - 
-   
+     - -62.5
+     - -1,650
+     - -55.8 (not repaired here)
+     - congestion left to the detailed router (GRT-0115)
+
 Hold repair at this step stopped gaining at -40.2 ps on a scan input of the
 bank writer (``bank_write_address[42]``) and went on for 1,760 iterations
 (27 minutes) while the total crept from -232 to -194 ps; a second attempt
 with ``-max_iterations 400`` passed 660 iterations without stopping. Both
 were stopped. Hold is now repaired after the tree only, with its 15 ps
 margin, and what routing leaves goes to the ECO round on the routed
-database. The run went on to the detailed route at 14 threads.
+database. The run went on to the detailed route at 14 threads, with the
+last few gcells of overflow left to the detailed router as in run 12.

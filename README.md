@@ -20,7 +20,7 @@ enable pins). Top run 15 is the first top built in make's order on that
 lane's final abstract and views (record 2026-12-24-top-clock-slvt): its
 clock is SLVT with ICGx4 gate clones, its placement now converges, and
 high-fanout nets get buffer trees. It reached global route with setup
--62.1 ps after repair (estimate, run 14: -104.6 ps), and its detailed route
+-62.5 ps after repair (estimate, run 14: -104.6 ps), and its detailed route
 was running when this was written; it has no sign-off run yet. The top of
 record for sign-off figures is still run 12. The late revision's scripts
 exist and have run up to the detailed route on a copy of run 12 only. The
@@ -37,7 +37,7 @@ open items, with their figures, are listed in `signoff/pending`.
 | Lane routed, func | setup and hold >= 0 at SS and FF | lane of record: setup -0.3 ps at SS (1 endpoint), hold +8.2 ps; the ECO round did not route clean (record 2026-12-24-closure-rounds) | lane sign-off, 4175d74 (database of dfb013c) |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
 | Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3); run 14: 0 after repair | top run 15, e9f7251 and later; top run 14, 48cfe65 |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 15 at global route after setup repair: -62.1 ps on 51 endpoints, hold -55.8 ps before routing (estimates, not routed) | top sign-off, run 12, 3af72ab; top run 15 |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 15 at global route after setup repair: -62.5 ps, TNS -1,650 ps, hold -55.8 ps before routing (estimates, not routed) | top sign-off, run 12, 3af72ab; top run 15 |
 | Top LVS | no short, no open | 19 shorts in the lanes' edge strips (older lane abstract) | top sign-off, run 12, 3af72ab |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
