@@ -128,3 +128,72 @@ were stopped. Hold is now repaired after the tree only, with its 15 ps
 margin, and what routing leaves goes to the ECO round on the routed
 database. The run went on to the detailed route at 14 threads, with the
 last few gcells of overflow left to the detailed router as in run 12.
+
+Detailed route and finish
+-------------------------
+
+The detailed route ended on 0 violations after 46 minutes 50 seconds at 14
+threads (29.1 GB peak), with the overflow of global route cleared. The
+lane abstract step found nothing to change, as it should on a top built on
+the final abstract. The flow's own drop analysis at the final report read
+2.41% (15.2 mV worst, with the flow's own sources, not sign-off's bumps).
+
+Flat clock (``make check-clock-flat``, routed, func, SS):
+
+.. code-block:: text
+
+   level        pins  min (ps)  max (ps) skew (ps)
+   top         13849     375.0     492.7     117.7
+   u_lane0      9406     425.4     463.7      38.3
+   u_lane1      9406     434.9     473.2      38.3
+   u_lane2      9406     437.5     475.8      38.3
+   u_lane3      9406     429.6     467.9      38.3
+   all         51473     375.0     492.7     117.7
+   clock_flat: FAIL (skew 117.7 ps over 100 ps)
+
+Insertion is 492.7 ps against 595 ps, and the skew 117.7 ps against 100 ps
+(run 12: 851.0 and 370.4 ps). The latest pins are bank 8's clock pins
+(492.7 ps, hung on the register tree after it was built) and the bank
+writer's registers (482 ps); the earliest are one bank-writer register
+(375.0 ps) and the merge's capture registers for lane 3 (about 382 ps). The
+lanes' registers lie at 425 to 476 ps. Free M7 tracks 69.7%
+(``make check-m7-tracks``, PASS) and SLVT 6.8% of all cells
+(``make check-slvt``, PASS).
+
+Partial sign-off of run 15
+--------------------------
+
+``signoff run signoff/sculptor.toml --only
+slack,clocks,ir,electrical,macros,grid,parasitics,placement,power`` and a
+second run with ``--only lvs``, on the final database of run 15 (4c63c07).
+Routing, drc, the function checks and the rest were not run in the time
+left; the function checks' inputs have not changed since the last whole
+run.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   FAIL  grid         6 of 7 items passed
+   PASS  macros       (fails only on its pending row, now removed)
+   OPEN  electrical   1 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        30 of 36 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  ir           0 of 1 items passed
+   OPEN  clocks       15 of 16 items passed
+   PASS  lvs          (fails only on its pending row, now removed)
+
+- LVS and macros pass: the final abstract removed run 12's 19 shorts and the
+  abstract difference.
+- Grid: 28 supply pins on no net, those of the 14 delay buffers that the
+  tree balance puts in after the last ``global_connect``; with them
+  unconnected, ``ir`` cannot count the drop. ``flow/top/post_cts.tcl`` now
+  connects them; run 15's database predates that.
+- Slack: setup -127.7 ps at SS on 462 endpoints (bank writer FIFO read index
+  to ``bank_write_data``), output -8.9 ps at ``sb_data[53]``, hold -23.1 ps
+  at TT and -50.7 ps at FF on 159 endpoints (bank writer to the banks'
+  ``wdata_in`` and to scan inputs), with no hold repair after the tree.
+- Clocks: port skew at FF 53.9 ps against 45.45 ps (103 of 1,655 port
+  registers); at SS and TT and clock slew they pass.
+- Electrical: slew over 320 ps on 229 pins at SS, worst 1,382 ps on the
+  ``rst_n`` net (``_57336_/A``), and one pin at 23.7 fF against 23.04 fF.

@@ -231,6 +231,8 @@ for {set round 0} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   }
 }
 detailed_placement
+# The delay buffers join the supplies here; run 15 left 14 of them on no supply net.
+global_connect
 
 # The trunk, its delay buffers and the tree's buffers are frozen from here on. Repair after the tree swapped
 # the west trunk's buffers to SLVT, which made lanes 0 and 1 arrive 24 ps ahead of lanes 2 and 3. The gates

@@ -11,20 +11,22 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 32 SRAMs in all. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Routed top of run 12, 444 x 296 um, from the flow's final report](runs/top_routed.png)
+![Routed top of run 15, 444 x 296 um, from the flow's final report](runs/top_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
 lane of record (record 2026-12-24-lane-tree) is routed to GDS and signs off
 but for two small misses (setup -0.3 ps on one endpoint, slew on 12 clone
 enable pins). Top run 15 is the first top built in make's order on that
-lane's final abstract and views (record 2026-12-24-top-clock-slvt): its
-clock is SLVT with ICGx4 gate clones, its placement now converges, and
-high-fanout nets get buffer trees. It reached global route with setup
--62.5 ps after repair (estimate, run 14: -104.6 ps), and its detailed route
-was running when this was written; it has no sign-off run yet. The top of
-record for sign-off figures is still run 12. The late revision's scripts
-exist and have run up to the detailed route on a copy of run 12 only. The
-open items, with their figures, are listed in `signoff/pending`.
+lane's final abstract and views (record 2026-12-24-top-clock-slvt): SLVT
+clock with ICGx4 gate clones, a placement that converges, buffer trees on
+high-fanout nets. It is routed to GDS with 0 router violations, and a
+partial sign-off run (ten checks) passes LVS, macros, placement, power and
+parasitics; it reads setup -127.7 ps and hold -50.7 ps, flat insertion
+492.7 ps (met) and skew 117.7 ps, and its drop could not be counted because
+14 trunk delay buffers lack supply connections (fixed in the flow since).
+The late revision's scripts exist and have run up to the detailed route on
+a copy of run 12 only. The open items, with their figures, are listed in
+`signoff/pending`.
 
 ## Targets and measured figures
 
@@ -36,21 +38,21 @@ open items, with their figures, are listed in `signoff/pending`.
 | Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 15: WNS -26.3 ps on 186 endpoints after placement repair (ideal clocks, estimate); run 10: -4.8 ps (`make top-timing`) | top run 15, e9f7251; top run 10 of record 2026-12-24-top-route, ed9c465 |
 | Lane routed, func | setup and hold >= 0 at SS and FF | lane of record: setup -0.3 ps at SS (1 endpoint), hold +8.2 ps; the ECO round did not route clean (record 2026-12-24-closure-rounds) | lane sign-off, 4175d74 (database of dfb013c) |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
-| Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3); run 14: 0 after repair | top run 15, e9f7251 and later; top run 14, 48cfe65 |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 12: setup -466.2 ps at SS (2,694 endpoints), hold -143.7 ps at FF (1,651 endpoints); run 15 at global route after setup repair: -62.5 ps, TNS -1,650 ps, hold -55.8 ps before routing (estimates, not routed) | top sign-off, run 12, 3af72ab; top run 15 |
-| Top LVS | no short, no open | 19 shorts in the lanes' edge strips (older lane abstract) | top sign-off, run 12, 3af72ab |
+| Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3), cleared by the detailed router (0 violations); run 14: 0 after repair | top run 15, 4c63c07; top run 14, 48cfe65 |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 15: setup -127.7 ps at SS (462 endpoints), output -8.9 ps, hold -23.1 ps at TT and -50.7 ps at FF (159 endpoints); run 12: -466.2 ps and -143.7 ps | partial top sign-off, run 15, 4c63c07; top sign-off, run 12, 3af72ab |
+| Top LVS | no short, no open | run 15: LVS passes (final lane abstract); run 12: 19 shorts in the lanes' edge strips | top sign-off lvs, run 15, 4c63c07; run 12, 3af72ab |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
-| Free M7 tracks at the top | at least a third | 71.9% of M7 tracks free, no shape inside the 6 bands (routed top) | `make check-m7-tracks`, run 12, e01abfa |
+| Free M7 tracks at the top | at least a third | 69.7% of M7 tracks free with 36 power pairs, no shape inside the 6 bands (routed top) | `make check-m7-tracks`, run 15, 4c63c07 |
 | Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
-| SLVT cells | at most 35% | lane 5.4%, top 4.3%, all 5.1% (final netlists) | `make check-slvt`, run 12, 3af72ab |
+| SLVT cells | at most 35% | 6.8% of all cells (top and four lanes, final netlists) | `make check-slvt`, run 15, 4c63c07 |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not built: the ECO round on a copy of run 12 changed 315 of 67,815 cells (0.46%) and stopped in its detailed route at a 12 GB limit | record 2026-12-24-eco-revision, 2fe0e2c |
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 44,577 | top sign-off, 3d10cdc |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, 24ec023; `make top-scan-shift`, run 12, 3af72ab |
-| Clock insertion / skew | 595 ps / 100 ps flat | flat, routed run 12: 851.0 ps insertion, 370.4 ps skew; run 15 at the tree stage (estimate, SS): lane pins 171 to 174 ps, branch medians of the top's registers 396 to 421 ps, lanes' registers 405.5 ps with the lane view's 232.6 ps; the routed lane alone spans 268.6 to 304.5 ps (35.9 ps skew) | `make check-clock-flat`, run 12, 3af72ab; top run 15 (record 2026-12-24-top-clock-slvt); lane sign-off, 4175d74 |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top 9.73% at bank 10 with six M7 pairs; the new grid (36 pairs) is not measured until the top is routed | lane sign-off 24ec023; top sign-off, run 12, 3af72ab |
+| Clock insertion / skew | 595 ps / 100 ps flat | routed run 15: 492.7 ps insertion, 117.7 ps skew (top 375.0 to 492.7 ps, lanes 425.4 to 475.8 ps); run 12: 851.0 and 370.4 ps | `make check-clock-flat`, run 15, 4c63c07; run 12, 3af72ab |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top run 15 not counted (14 trunk delay buffers on no supply net); run 12: 9.73% at bank 10 with six M7 pairs | lane sign-off 24ec023; top sign-off run 15, 4c63c07; run 12, 3af72ab |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off 24ec023 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off 24ec023 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | func SS setup -467.4 ps, func FF hold -143.9 ps, shift hold -50.7 ps (SS) and -39.0 ps (FF) | `make check-flat-timing`, run 12, 3af72ab |
@@ -77,10 +79,10 @@ base.
 
 Open: the lane's last setup miss (-0.3 ps) and the slew of 12 clone enable
 pins, which the ECO round fixed in timing but did not route clean (record
-2026-12-24-closure-rounds); top run 15's detailed route, and with it the
-routed timing, clock, slew, IR drop, LVS and routing figures on the final
-lane abstract; the hold misses left at global route (-55.8 ps before
-routing), for the ECO round; seven surviving mutants, each argued
+2026-12-24-closure-rounds); top run 15's setup (-127.7 ps) and hold
+(-50.7 ps), port skew at FF (53.9 ps), flat skew (117.7 ps), slew on the
+rst_n net, its drop (not countable on run 15), its whole sign-off run
+(routing and drc not yet run) and its flat timing; seven surviving mutants, each argued
 equivalent or unreachable in the review table; the late revision's
 database, sign-off and views, which wait for a closed base; a clean
 `make signoff` run, which has not been made.
