@@ -263,12 +263,12 @@ the fix.
      - 2026-12-24-top-clock-slvt
    * - top run 15, buffer trees on nets over 200 loads (run of record)
      - e9f7251, 4c63c07
-     - final and GDS; detailed route 0 violations in 47 minutes at 14 threads (29.1 GB)
-     - -26.3 after placement repair, -34.3 after the tree's repair, -181.4 at global route, -62.5 after setup repair
+     - GDS and partial sign-off (ten checks); detailed route 0 violations in 47 minutes at 14 threads (29.1 GB)
+     - -26.3 after placement repair, -34.3 after the tree's repair, -181.4 at global route, -62.5 after setup repair, -127.7 at sign-off
      - -146 after the tree's repair, -36,945 at global route, -1,650 after repair
-     - +15 after the tree's repair (4,923 hold buffers), -55.8 at global route
+     - +15 after the tree's repair (4,923 hold buffers), -55.8 at global route, -50.7 at sign-off (FF)
      - 8 (M4 5, M5 3), cleared by the detailed router
-     - 0 router violations
+     - 0 router violations; LVS passes; deck not run
      - not measured
      - 2026-12-24-top-clock-slvt
 
