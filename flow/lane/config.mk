@@ -79,6 +79,13 @@ export CLOCK_BALANCE_MAX_SLEW = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)}
 
+# global route
+# Repair at global route works to margins (flow/lane/pre_global_route.tcl), in percent and ps.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane/pre_global_route.tcl
+export ROUTE_SLEW_MARGIN = 20
+export ROUTE_CAP_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 10
+
 # scan enable
 # The scan enable is rebuilt ahead of the tree (flow/lane/scan_enable.tcl) in leaves of 24 SE pins.
 export SCAN_ENABLE_PORT = scan_en
