@@ -92,6 +92,10 @@ lane-do-%: $(KIT_COPIES)
 top-do-%: $(KIT_COPIES)
 	$(call orfs,top) do-$*
 
+# a script in a level's flow setting (make top-script SCRIPT=path LOG=name)
+lane-script top-script: %-script: $(KIT_COPIES)
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(LOG)
+
 # project checks on the lane
 LANE_FLOORPLAN = build/lane/results/2_floorplan.odb
 LANE_GLOBAL_PLACE = build/lane/results/3_3_place_gp.odb
@@ -384,6 +388,9 @@ TOP_ECO_REPAIR_TNS ?= 20
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 # 1 routes every net again from its guides, 0 only the nets that the round changed
 ECO_REROUTE_ALL ?= 0
+ECO_ACCESS_RETRIES ?= 3
+ECO_SCAN_HOLD_PASSES ?= 3
+ECO_SCAN_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 
 eco_dirs = WORK_HOME=$(PROJECT_DIR)/build/$(1)_eco \
 	RESULTS_DIR=$(PROJECT_DIR)/build/$(1)_eco/results \
@@ -395,7 +402,8 @@ define eco_round
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_ODB=$(abspath $(2)).odb ECO_SPEF=$(abspath $(2)).spef ECO_SDC=$(abspath $(2)).sdc \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(3) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(3) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+		ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) ECO_SCAN_HOLD_PASSES=$(ECO_SCAN_HOLD_PASSES) ECO_SCAN_HOLD_CELL=$(ECO_SCAN_HOLD_CELL)
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds
 	cp build/$(1)_eco/results/6_1_fill.sdc build/$(1)_eco/results/6_final.sdc
 endef

@@ -349,8 +349,12 @@ after ``clk`` at the tree stage (run 15's first tree), over the budget below.
 The top's registers are balanced to the lanes' registers, not to the lane
 pin. A lane register is reached at the lane pin's arrival plus the lane's
 internal latency, taken from the lane's timing view. After the tree is built,
-delay buffers are put in front of the trunk buffers of the earliest branch
-until the median of every branch lies within 20 ps of the latest one.
+each leaf buffer whose registers arrive more than half a delay step ahead of
+the 90th percentile of its branch gets up to two delay buffers in front of
+it, since the tree builder leaves the leaves of one branch 30 to 60 ps apart
+at SS. Delay buffers are then put in front of the trunk buffers of the
+earliest branch until the median of every branch lies within 20 ps of the
+latest one.
 
 The budget splits the flat targets of 595 ps of insertion and 100 ps of
 skew as follows.
@@ -484,7 +488,11 @@ drive are moved into a box 100 um wide at the middle of the north strip,
 keeping their order in x and in y, so that the four-way maximum is short and
 the cycle before capture carries the wire from the lanes. A placement region
 was not used, because the placer kept the distributor's registers out of it
-and they piled against its walls. The lane's SRAMs
+and they piled against its walls. In the same step every port buffer, and
+every register that drives an output port or takes an input port through
+repeaters alone, is moved beside its pin. Left to the placer, the sideband
+registers stood up to 373 um from their pins (run 15), and the wire to the
+pin then fell inside the port budget. The lane's SRAMs
 stand in a column on its east side, pins facing west toward the logic, with
 the staging and pass one to the north and the extraction units and stager
 between the SRAMs and the south edge. The lane's pins are ``in_*``,

@@ -271,6 +271,16 @@ the fix.
      - 0 router violations; LVS passes; deck not run
      - not measured
      - 2026-12-24-top-clock-slvt
+   * - lane with repair margins at global route, rebuilt from its tree (lane of record)
+     - e852765
+     - whole sign-off run, SIGNOFF PASS
+     - +6.1 at SS (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 6,278
+     - 2026-12-25-lane-route-margins
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

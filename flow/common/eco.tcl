@@ -82,7 +82,7 @@ foreach inst [lsort -unique $clock_drivers] {
 # The routes rebuilt from the stored guides can miss pins (RSZ-0074 on a net of 80 loads), so the
 # resizer gets a fresh global route for its estimates. Wires stay as they are.
 remove_fillers
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
 set cells_before [cell_snapshot $block]
 
@@ -104,6 +104,17 @@ if {$changed_gates} {
 }
 # Frozen placement counts a removed cell, so no buffer is taken out.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal -verbose
+# An SI pin whose driver also feeds a critical setup path holds hold repair on itself (run 15 at global
+# route), so SI pins get delay cells of their own first.
+source $::env(PROJECT_DIR)/flow/common/scan_hold.tcl
+for {set pass 0} {$pass < $::env(ECO_SCAN_HOLD_PASSES)} {incr pass} {
+  set scan_pins [scan_hold_pins $::env(ECO_HOLD_MARGIN)]
+  puts "eco: scan hold pass $pass, [llength $scan_pins] SI pins short of the margin"
+  if {[llength $scan_pins] == 0} {
+    break
+  }
+  insert_hold_cells $scan_pins $::env(ECO_SCAN_HOLD_CELL) eco_scan_hold_$pass
+}
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # hold stragglers
@@ -198,24 +209,50 @@ foreach name [lsort -unique $changed_nets] {
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rewired rewired"
 puts "eco: wires removed from $unrouted nets"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route
-# On the routed lane the router stopped in its third pass on a pin without access point (DRT-1231),
-# on scan pins of flops that the round had not touched, about 45 minutes in, and again after their
-# nets had lost their wires. Routing every net again from its guides cannot meet that error and took
-# 85 minutes at four threads, so it is the fallback, and ECO_REROUTE_ALL = 1 starts with it.
+# The router can stop on a pin without access point (DRT-1231) of a flop that the round did not touch.
+# The nets on the pins that it names lose their wires and the route is run again, up to
+# ECO_ACCESS_RETRIES times. Routing every net again from its guides is the last resort: on the lane it
+# took 85 minutes at four threads and left 141 violations (runs/2026-12-24-closure-rounds.rst), so
+# ECO_REROUTE_ALL = 1 starts with it only when asked.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {$::env(ECO_REROUTE_ALL)} {
   remove_signal_wires $block
 }
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  if {![string match *DRT-1231* $route_log]} {
+set routed 0
+for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    set routed 1
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $route_log] || [llength $pins] == 0} {
     error "eco: detailed route failed: $message"
   }
+  set released 0
+  foreach {match pin_name} $pins {
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, which is not in the design"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $released nets released"
+}
+if {!$routed} {
   remove_signal_wires $block
   detailed_route {*}$route_args
 }

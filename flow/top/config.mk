@@ -63,6 +63,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 # routing
 # The top's own global route step (flow/top/global_route.tcl) repairs design and timing on its parasitics.
 export GLOBAL_ROUTE_TNS_END_PERCENT = 20
+export SCAN_HOLD_PASSES = 3
+export SCAN_HOLD_CELL = HB4xp67_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_global_route.tcl
 # After the tree the overflow fell from 2,176 to 1,745 between rounds 5 and 10 of the flow's global route,
@@ -80,6 +82,16 @@ export FANOUT_TREE_CLUSTER = 24
 export FANOUT_TREE_SPAN = 40
 export FANOUT_TREE_BUFFER = BUFx6f_ASAP7_75t_R
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+# Port buffers and port registers are moved beside their pins after global placement
+# (flow/top/port_registers.tcl). Clock, reset and scan control ports have trees of their own.
+export PORT_REGISTER_INSET = 2
+export PORT_REGISTER_MAX_LOADS = 4
+export PORT_REGISTER_EXCLUDE = clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*
+# Routed wire runs longer than every estimate before it: in run 15, 229 pins exceeded the 320 ps slew
+# limit after routing although design repair at global route had cleared them all. Design repair at
+# every stage works to these margins, in percent.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
 # The placer's timing-driven rounds size and buffer the design and, by default, keep those changes. On
@@ -129,6 +141,8 @@ export CLOCK_BALANCE_ROUNDS = 24
 # the delay of one BUFx4 in front of a trunk buffer at SS (33 to 34 ps at the tree stage of run 13)
 export CLOCK_DELAY_STEP = 34
 export CLOCK_BALANCE_TOLERANCE = 5
+export CLOCK_LEAF_PERCENTILE = 90
+export CLOCK_LEAF_MAX_STEPS = 2
 # A gate drives its cluster without a buffer. Synthesis maps every gate to ICGx1, whose 12 registers
 # came 80 to 150 ps after the free ones of their region (run 15 at the tree stage). ICGx4 has the same
 # clock and enable pin loads as ICGx1 (2.06 and 0.40 fF at SS, RVT) and drives 16 registers within the

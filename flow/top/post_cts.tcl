@@ -198,6 +198,70 @@ set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set delays [dict map {branch cells} $::trunk_branches {expr 0}]
 set ::clock_tree_built 1
 read_sdc $::env(SCULPTOR_SDC)
+
+# leaf balance
+# Below one trunk leaf the tree builder left its leaf buffers up to 55 ps apart at SS (south-west free
+# branch, trial of run 16 at this stage), and 75 ps after routing in run 15, where they set the worst
+# setup path (bank writer FIFO to bank_write_data, 130 ps of skew). Each leaf buffer whose registers
+# arrive early against the CLOCK_LEAF_PERCENTILE of its branch gets up to CLOCK_LEAF_MAX_STEPS delay
+# buffers in front of it, one for each CLOCK_DELAY_STEP of the gap. The trunk balance below then
+# aligns the branches.
+proc leaf_registers {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master_name]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      } elseif {[regexp {^(BUF|ICG)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_[0-9]+_(clk_trunk_.*)$} [$inst getName] -> branch]} {
+    continue
+  }
+  set pins [leaf_registers [[$inst findITerm Y] getNet]]
+  set arrivals [lmap pin $pins {pin_arrival $pin}]
+  set arrivals [lsearch -all -inline -not -exact $arrivals {}]
+  if {[llength $arrivals] > 0} {
+    dict lappend leaf_arrivals $branch [list [$inst getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+set leaf_delays 0
+dict for {branch leaves} $leaf_arrivals {
+  set sorted [lsort -real -index 1 $leaves]
+  set target [lindex $sorted [expr {$::env(CLOCK_LEAF_PERCENTILE) * ([llength $sorted] - 1) / 100}] 1]
+  foreach leaf $sorted {
+    lassign $leaf inst_name arrival
+    set steps [expr {min($::env(CLOCK_LEAF_MAX_STEPS), int(($target - $arrival) / $::env(CLOCK_DELAY_STEP) + 0.5))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      delay_before $inst_name $delay_master leaf$step
+      incr leaf_delays
+    }
+  }
+  puts [format "post_cts: leaves of %s from %.1f to %.1f ps, target %.1f ps" $branch \
+    [lindex $sorted 0 1] [lindex $sorted end 1] $target]
+}
+puts "post_cts: $leaf_delays delay buffers in front of early leaf buffers"
+
 for {set round 0} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set lane_arrivals {}
@@ -257,6 +321,11 @@ report_clock_skew -hold
 # The delay cells are barred from synthesis and placement with the other weak cells. Hold repair
 # takes them, because one delay cell does the work of several small buffers in front of an SRAM input.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+# The constraints hold test_mode at 0, and design repair leaves a constant net alone: its port net
+# kept 1,382 ps of slew to the end in run 15. The case is lifted for design repair only.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper
 detailed_placement

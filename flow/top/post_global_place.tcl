@@ -131,4 +131,5 @@ foreach cell $cells {
 puts [format "post_global_place: %d scale merge cells (%d by name, %d in the capture cone) moved into %.1f x %.1f um" \
   $count $registers [expr {$count - $registers}] [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}]]
 
+source $::env(PROJECT_DIR)/flow/top/port_registers.tcl
 source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl

@@ -1,0 +1,91 @@
+Top run 16: port registers, repair margins and hold at global route
+====================================================================
+
+Run 16 is the top built on the lane of record of 2026-12-25 (record
+2026-12-25-lane-route-margins), with these changes against run 15, each
+from a report of run 15's routed database:
+
+- Port registers beside their pins (``flow/top/port_registers.tcl``, after
+  global placement). Run 15's sideband registers stood up to 373 um from
+  their pins, and the port buffer ``output2217`` drove ``sb_data[6]`` over
+  260 um: 281 ps of slew estimated at global route, 480 ps after routing.
+  The step moved 2,447 cells of 1,180 ports, 633 of them registers.
+- Design repair at every stage works to margins of 25% on slew and 10% on
+  capacitance. Run 15's repair at global route cleared 232 slew misses, and
+  229 came back after routing.
+- ``test_mode`` is held at 0 by the flow's constraints, and design repair
+  leaves a constant net alone: its port net kept 1,382 ps of slew at
+  sign-off (run 15's record put that on the ``rst_n`` net; the pins
+  ``_57336_/A``, ``_57337_/A2`` and ``_61351_/B`` are on ``test_mode``). The
+  case is lifted for design repair after the tree and at global route.
+- Leaf balance after the tree (``flow/top/post_cts.tcl``): a leaf buffer
+  whose registers arrive more than half a delay step ahead of the 90th
+  percentile of its branch gets up to two delay buffers. Run 15's routed
+  leaves spread 30 to 75 ps within one branch (south-east free 402.2 to
+  477.1 ps), which set its worst setup path. Tried first on the finished
+  tree of a trial, the step moved every leaf later by about 25 ps and left
+  the spreads as they were (south-west free 381.9 to 434.2 ps before, 413.6
+  to 461.2 ps after); run 16's routed figures below decide whether it stays.
+- Hold at global route. Run 15 left hold to the ECO round because hold
+  repair stalled there. Each SI pin short of the margin now gets delay cells
+  of its own first (``flow/common/scan_hold.tcl``), and hold repair may
+  trade setup for hold, since it stalled again on a data pin (below).
+
+Trial and run
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Trial (run 15's views, no leaf balance)
+     - Run 16
+   * - After placement repair, ideal clocks
+     - -56.6 ps on 123 endpoints (``u_scale_queue.sb_data[53]``)
+     - -158.7 ps on 621 endpoints (``u_distributor.credit_q[0][1]``)
+   * - After the tree's repair
+     - -38.0 ps on 318 endpoints, 1,207 hold buffers
+     - -63.6 ps on 17 endpoints (``sb_data[53]``), 151 hold buffers
+   * - Global route, before repair
+     - -163.0 ps, TNS -27,803 ps, hold -58.9 ps
+     - -184.5 ps, TNS -30,679 ps, hold -25.9 ps
+   * - After design repair
+     - 507 slew misses, 761 buffers (13 minutes)
+     - 513 slew misses, 801 buffers (15 minutes)
+   * - After setup repair (worst 20%)
+     - -142.4 ps, TNS -6,973 ps
+     - -137.4 ps, TNS -3,595 ps
+
+The sideband data registers now stand at their pins, so the 373 um from the
+scale queue's slot select falls inside their own cycle, and
+``sb_data[53]`` is now the register's D path instead of the output. The
+bank writer's path from its FIFOs' read index to ``bank_write_data`` stays
+the worst at global route (-141 ps in the trial).
+
+Setup repair's own table ended at -63.5 ps on 31 endpoints in run 16, and
+the same database read -137.4 ps once legalized and routed again
+incrementally; the difference has not been traced yet.
+
+The trial's first pass of scan-hold cells stopped on GRT-0232 ("Routing
+congestion too high") inside the parasitics update: the incremental route
+was started ahead of the edit, which took the router out of the congestion
+allowance of the step. It now starts after the edit, as after each repair.
+In run 16 the passes gave delay cells to 778, 66 and 1 SI pins. Hold repair
+then held at -11.1 ps on ``u_scale_merge.g_capture[2].rs_lane_q[13]/D`` for
+280 iterations (total -25.0 ps, 66 buffers) and was stopped. The step was
+run again from the tree's database with ``-allow_setup_violations``.
+
+Bank writer: RTL study
+----------------------
+
+The bank writer's worst path runs from ``g_fifo[j].u_fifo.read_index_q``
+through the FIFO's head select (1,300 loads) and the bank's A/B select to
+``bank_write_data`` up to 300 um away. Sizing and placement have not
+recovered it in runs 13 to 16. A FIFO parameter that keeps the head in a
+register of its own took the read index off that path, and the bench (16
+items) and coverage passed with it, but it adds 1,064 flops: the clk
+domain then holds 14,876 scan flops, over the seven top chains of at most
+2,000 (``scan stitch: 14876 flops on clk do not fit 7 chains``), and the
+new mutant draw caught 25 of 30 (83.3%, bar 85%). It was not kept. A
+FIFO that shifts its entries toward a fixed head entry needs no added
+flop and is the next attempt.

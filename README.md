@@ -14,19 +14,19 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 ![Routed top of run 15, 444 x 296 um, from the flow's final report](runs/top_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-lane of record (record 2026-12-24-lane-tree) is routed to GDS and signs off
-but for two small misses (setup -0.3 ps on one endpoint, slew on 12 clone
-enable pins). Top run 15 is the first top built in make's order on that
-lane's final abstract and views (record 2026-12-24-top-clock-slvt): SLVT
-clock with ICGx4 gate clones, a placement that converges, buffer trees on
-high-fanout nets. It is routed to GDS with 0 router violations, and a
-partial sign-off run (ten checks) passes LVS, macros, placement, power and
-parasitics; it reads setup -127.7 ps and hold -50.7 ps, flat insertion
-492.7 ps (met) and skew 117.7 ps, and its drop could not be counted because
-14 trunk delay buffers lack supply connections (fixed in the flow since).
-The late revision's scripts exist and have run up to the detailed route on
-a copy of run 12 only. The open items, with their figures, are listed in
-`signoff/pending`.
+lane partition signs off: `sculptor_lane` gives SIGNOFF PASS (setup
++6.1 ps, hold +7.3 ps, 28 checks) on the lane of record, rebuilt from its
+tree with margins on the repairs at global route (record
+2026-12-25-lane-route-margins, e852765). The top does not. Top run 15, the
+last top with a routed database and a sign-off run (ten checks), reads
+setup -127.7 ps and hold -50.7 ps, flat insertion 492.7 ps (met) and skew
+117.7 ps (record 2026-12-24-top-clock-slvt). Top run 16 (record
+2026-12-25-top-run16) is built on the signed-off lane with its port
+registers beside their pins, margins on design repair, buffered
+`test_mode`, a leaf balance after the tree, and hold repair at global
+route; its figures are in the record. The late revision's scripts exist
+and have run up to the detailed route on a copy of run 12 only. The open
+items, with their figures, are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -36,8 +36,8 @@ a copy of run 12 only. The open items, with their figures, are listed in
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
 | Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 15: WNS -26.3 ps on 186 endpoints after placement repair (ideal clocks, estimate); run 10: -4.8 ps (`make top-timing`) | top run 15, e9f7251; top run 10 of record 2026-12-24-top-route, ed9c465 |
-| Lane routed, func | setup and hold >= 0 at SS and FF | lane of record: setup -0.3 ps at SS (1 endpoint), hold +8.2 ps; the ECO round did not route clean (record 2026-12-24-closure-rounds) | lane sign-off, 4175d74 (database of dfb013c) |
-| Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, 24ec023 |
+| Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS | lane sign-off, e852765 |
+| Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3), cleared by the detailed router (0 violations); run 14: 0 after repair | top run 15, 4c63c07; top run 14, 48cfe65 |
 | Top routed, func | setup and hold >= 0 at SS and FF | routed run 15: setup -127.7 ps at SS (462 endpoints), output -8.9 ps, hold -23.1 ps at TT and -50.7 ps at FF (159 endpoints); run 12: -466.2 ps and -143.7 ps | partial top sign-off, run 15, 4c63c07; top sign-off, run 12, 3af72ab |
 | Top LVS | no short, no open | run 15: LVS passes (final lane abstract); run 12: 19 shorts in the lanes' edge strips | top sign-off lvs, run 15, 4c63c07; run 12, 3af72ab |
@@ -50,11 +50,11 @@ a copy of run 12 only. The open items, with their figures, are listed in
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not built: the ECO round on a copy of run 12 changed 315 of 67,815 cells (0.46%) and stopped in its detailed route at a 12 GB limit | record 2026-12-24-eco-revision, 2fe0e2c |
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 44,577 | top sign-off, 3d10cdc |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
-| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, 24ec023; `make top-scan-shift`, run 12, 3af72ab |
+| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 12, 3af72ab |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 15: 492.7 ps insertion, 117.7 ps skew (top 375.0 to 492.7 ps, lanes 425.4 to 475.8 ps); run 12: 851.0 and 370.4 ps | `make check-clock-flat`, run 15, 4c63c07; run 12, 3af72ab |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.30%; top run 15 not counted (14 trunk delay buffers on no supply net); run 12: 9.73% at bank 10 with six M7 pairs | lane sign-off 24ec023; top sign-off run 15, 4c63c07; run 12, 3af72ab |
-| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off 24ec023 |
-| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off 24ec023 |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV, lane sign-off e852765); top run 15 not counted (14 trunk delay buffers on no supply net); run 12: 9.73% at bank 10 with six M7 pairs | lane sign-off 24ec023; top sign-off run 15, 4c63c07; run 12, 3af72ab |
+| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off e852765 |
+| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off e852765 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | func SS setup -467.4 ps, func FF hold -143.9 ps, shift hold -50.7 ps (SS) and -39.0 ps (FF) | `make check-flat-timing`, run 12, 3af72ab |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
@@ -71,21 +71,21 @@ bench (12 runs), coverage and mutants, constraints for the func and shift
 modes and the revision's, both levels placed at 909 ps within the
 placement bar of -45 ps (lane +18.2 ps, top run 15 -26.3 ps), scan
 chains stitched by location at both levels with a shift simulation of each,
-both levels' clock trees, routing, GDS and whole sign-off runs, the lane's
-views, the top's crossing list, flat timing, flat clock, SLVT and M7 checks
-on the routed levels, the floorplan, placement, chain, four-state and
+the lane's sign-off (SIGNOFF PASS) with its views, scan shift, floorplan
+check and four-state check, both levels' clock trees, routing and GDS, the
+top's crossing list, flat timing, flat clock, SLVT and M7 checks on the
+routed levels, the floorplan, placement, chain, four-state and
 changed-cell checks with their failing cases, and `make handoff` for the
 base.
 
-Open: the lane's last setup miss (-0.3 ps) and the slew of 12 clone enable
-pins, which the ECO round fixed in timing but did not route clean (record
-2026-12-24-closure-rounds); top run 15's setup (-127.7 ps) and hold
-(-50.7 ps), port skew at FF (53.9 ps), flat skew (117.7 ps), slew on the
-rst_n net, its drop (not countable on run 15), its whole sign-off run
-(routing and drc not yet run) and its flat timing; seven surviving mutants, each argued
-equivalent or unreachable in the review table; the late revision's
-database, sign-off and views, which wait for a closed base; a clean
-`make signoff` run, which has not been made.
+Open: the top's setup (the bank writer's FIFO head select to
+`bank_write_data`, which sizing and placement have not recovered in runs
+13 to 16; an RTL change is studied in record 2026-12-25-top-run16) and
+hold, port skew at FF, flat skew, slew, its drop, its whole sign-off run
+and its flat timing; seven surviving mutants, each argued equivalent or
+unreachable in the review table; the late revision's database, sign-off
+and views, which wait for a closed base; a clean `make signoff` run, which
+has not been made.
 
 ## Release
 
