@@ -191,6 +191,19 @@ the runs.
        (plan, Floorplan).
      - ``test=workload``, ``test=r1`` (sideband scales against the model);
        top placement, record 2026-12-23-top-strips
+   * - S7
+     - The bank writer's FIFO head select (1,300 loads on the read index) and
+       the bank's A/B select lay on one cycle to ``bank_write_data`` up to
+       300 um away. Sizing and placement did not recover it in four top
+       runs (-127.7 ps at sign-off in run 15).
+     - serious
+     - The bank writer's FIFOs keep the head in entry 0 and shift the others
+       toward it on a pop, so the head leaves a flop. The FIFO's behaviour at
+       its ports, the credit loop and the flop count are unchanged (plan,
+       Data flow).
+     - the bench (16 items) against the model; top placement, record
+       2026-12-25-top-run16. Not yet reviewed by a reviewer outside the
+       change.
    * - M17
      - Mutant 17 of the top's draw. Lane 1's seen bit in the scale merge
        never clears once set (``~pmax_done`` stuck at 0,

@@ -100,7 +100,8 @@ array words, and the sideband sends the scales.
      - Four tile slots of 32 scales, four beats a tile on ``sb_``
    * - bank writer
      - top
-     - Three-entry plane-row FIFO per lane, bank map, arbitration
+     - Three-entry plane-row FIFO per lane whose entries shift toward a
+       fixed head entry, bank map, arbitration
    * - banks
      - top
      - Sixteen two-port 128x64 SRAMs with byte write masks

@@ -40,7 +40,8 @@ module sculptor_bank_writer
 
     sculptor_gated_fifo #(
       .WIDTH(ENTRY_BITS),
-      .DEPTH(PLANE_ROW_CREDITS)
+      .DEPTH(PLANE_ROW_CREDITS),
+      .SHIFT_HEAD(1'b1)
     ) u_fifo (
       .clk       (clk),
       .rst_n     (logic_rst_n),

@@ -75,17 +75,46 @@ then held at -11.1 ps on ``u_scale_merge.g_capture[2].rs_lane_q[13]/D`` for
 280 iterations (total -25.0 ps, 66 buffers) and was stopped. The step was
 run again from the tree's database with ``-allow_setup_violations``.
 
-Bank writer: RTL study
-----------------------
+Bank writer: RTL change
+-----------------------
 
 The bank writer's worst path runs from ``g_fifo[j].u_fifo.read_index_q``
 through the FIFO's head select (1,300 loads) and the bank's A/B select to
 ``bank_write_data`` up to 300 um away. Sizing and placement have not
-recovered it in runs 13 to 16. A FIFO parameter that keeps the head in a
-register of its own took the read index off that path, and the bench (16
-items) and coverage passed with it, but it adds 1,064 flops: the clk
-domain then holds 14,876 scan flops, over the seven top chains of at most
-2,000 (``scan stitch: 14876 flops on clk do not fit 7 chains``), and the
-new mutant draw caught 25 of 30 (83.3%, bar 85%). It was not kept. A
-FIFO that shifts its entries toward a fixed head entry needs no added
-flop and is the next attempt.
+recovered it in runs 13 to 16 (-127.7 ps at sign-off in run 15, -141 ps at
+global route in the trial).
+
+A first change kept the head in a register of its own (a FIFO parameter).
+The bench (16 items) and coverage passed with it, but it added 1,064 flops:
+the clk domain then held 14,876 scan flops, over the seven top chains of at
+most 2,000 (``scan stitch: 14876 flops on clk do not fit 7 chains``), and
+its mutant draw caught 25 of 30 (83.3%, bar 85%). It was not kept.
+
+The change kept (``SHIFT_HEAD`` of ``sculptor_gated_fifo``, set by the bank
+writer only) holds the head in entry 0. A pop moves every entry one place
+toward it and a push lands behind the last entry that stays, so head_data
+leaves a flop, the read and write indices go, and no flop is added. The
+next-value select of each entry depends on the count alone, and push and
+pop reach only the entries' clock gates. The FIFO's ports behave cycle for
+cycle as before, so the credit loop (R = 4) is unchanged.
+
+.. code-block:: text
+
+   signoff run signoff/sculptor.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl_shift -j 3
+   PASS  bench        16 of 16 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 129 s      lines 100%, branches 99.4%
+   PASS  mutants      2 of 2 items passed, 836 s      26 of 30 (86.7%), control 18 of 20 (90%)
+
+The RTL change redraws the mutants. The survivors are 17, 25, 28, 95 and 108
+(the old 17, 25, 28, 96 and 109 of record 2026-12-24-bench-mutants) and a
+new one, 20: the read clock of bank 2 inverted (``rclk`` of
+``g_bank[2].u_bank.u_regfile``). The bench has no test for it yet; it stays
+a listed miss.
+
+A placement of the top with the change (``make top-place TRIAL=_r``, three
+threads, lane of record's views) reads -90.8 ps on 2 endpoints after
+placement repair (TNS -100.3 ps, worst ``u_scale_queue.sb_data[52]``), with
+no bank writer path among them; run 16 read -158.7 ps on 621 endpoints at
+the same step. The sideband data registers now stand at their pins, so the
+373 um from the queue's slot select lies on their D paths, which the later
+repairs buffer. No tree, route or sign-off has been run with the change.

@@ -82,8 +82,9 @@ Open: the top's setup (the bank writer's FIFO head select to
 `bank_write_data`, which sizing and placement have not recovered in runs
 13 to 16; an RTL change is studied in record 2026-12-25-top-run16) and
 hold, port skew at FF, flat skew, slew, its drop, its whole sign-off run
-and its flat timing; seven surviving mutants, each argued equivalent or
-unreachable in the review table; the late revision's database, sign-off
+and its flat timing; seven surviving mutants, six of them argued equivalent
+or unreachable in the review table and the top's survivor 20 of the new
+draw (bank 2's read clock inverted) without a test yet; the late revision's database, sign-off
 and views, which wait for a closed base; a clean `make signoff` run, which
 has not been made.
 
@@ -97,12 +98,12 @@ of each level with `make handoff`; the base's were last built from top run 12
 
 ## RTL freeze
 
-The RTL is frozen at commit 8e03e5e, the last commit that changed `rtl/`.
-The routed lane and the routed top asked for no RTL change: their misses
-come from the clock trees, the missing repair after global route and the
-top's grid, and are left to the flow and the ECO stage. A later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL was frozen at commit 8e03e5e and changed once since, for the bank
+writer's FIFOs, which now hold their head in a fixed entry (review row S7).
+The reason is the top's worst setup path, from the FIFOs' read index to
+`bank_write_data`, which sizing and placement did not recover in runs 13 to
+16 (record 2026-12-25-top-run16). A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Tools
 
