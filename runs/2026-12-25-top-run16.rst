@@ -72,8 +72,20 @@ was started ahead of the edit, which took the router out of the congestion
 allowance of the step. It now starts after the edit, as after each repair.
 In run 16 the passes gave delay cells to 778, 66 and 1 SI pins. Hold repair
 then held at -11.1 ps on ``u_scale_merge.g_capture[2].rs_lane_q[13]/D`` for
-280 iterations (total -25.0 ps, 66 buffers) and was stopped. The step was
-run again from the tree's database with ``-allow_setup_violations``.
+280 iterations (total -25.0 ps, 66 buffers) and was stopped. Run again
+from the tree's database with ``-allow_setup_violations``, it held on the
+same endpoint at -11.1 ps for 360 iterations (total -13.4 ps) and was
+stopped again, so setup was not what held it.
+
+Hold repair is therefore no longer called at global route. Each pass of
+the step puts a delay cell in front of every SI pin short of the margin
+(HB4xp67) and of every other such pin with at least 60 ps of setup slack
+(HB1xp67), for two passes; the pins with less slack go to the ECO round.
+On run 16's state the first pass found 778 SI pins and 589 other pins. Its
+first form inserted the cells on placement estimates and then routed
+incrementally, and the placer's legalization crashed in the router's
+callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``); the pass now
+legalizes without the incremental route and routes again in full.
 
 Bank writer: RTL change
 -----------------------

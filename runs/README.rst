@@ -281,6 +281,36 @@ the fix.
      - 0 (router and deck)
      - 6,278
      - 2026-12-25-lane-route-margins
+   * - top trial of run 16 on run 15's lane views (port registers, repair margins, buffered test_mode)
+     - 97f2f25
+     - global route (stopped on GRT-0232 in the first scan-hold pass)
+     - -56.6 after placement repair, -38.0 after the tree's repair, -163.0 at global route, -142.4 after setup repair
+     - -27,803 at global route, -6,973 after repair
+     - +15 after the tree's repair (1,207 hold buffers), -58.9 at global route
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run16
+   * - top run 16 on the signed-off lane, leaf balance added
+     - 97f2f25
+     - global route (hold repair stalled twice, stopped)
+     - -158.7 after placement repair, -63.6 after the tree's repair, -184.5 at global route, -137.4 after setup repair
+     - -30,679 at global route, -3,595 after repair
+     - +15 after the tree's repair (151 hold buffers), -25.9 at global route, -38.7 after setup repair
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run16
+   * - top placement with the bank writer's shifting FIFOs
+     - e6d0847
+     - placement
+     - -90.8 after placement repair (2 endpoints, sb_data[52])
+     - -100.3
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - 2026-12-25-top-run16
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -7,31 +7,7 @@
 # replace_cell drops the placement parasitics of the cell's nets, so each size is judged without
 # them, corrected by the difference that the present size shows with and without them, and the
 # parasitics are estimated again before the next buffer is judged.
-proc registers_below {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master]} {
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif {[regexp {^(BUF|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
+source $::env(PROJECT_DIR)/flow/common/clock_sinks.tcl
 
 proc mean_arrival {pins} {
   set total 0.0

@@ -63,8 +63,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 # routing
 # The top's own global route step (flow/top/global_route.tcl) repairs design and timing on its parasitics.
 export GLOBAL_ROUTE_TNS_END_PERCENT = 20
-export SCAN_HOLD_PASSES = 3
+export HOLD_CELL_PASSES = 2
 export SCAN_HOLD_CELL = HB4xp67_ASAP7_75t_R
+export DATA_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export DATA_HOLD_SETUP_FLOOR = 60
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_global_route.tcl
 # After the tree the overflow fell from 2,176 to 1,745 between rounds 5 and 10 of the flow's global route,

@@ -47,37 +47,30 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# scan hold
-# A register output that feeds both a critical setup path and the next register's SI pin takes no hold
-# buffer without slowing the setup path, and hold repair then stays on that SI pin: in run 15 it
-# stopped gaining at -40.2 ps on bank_write_address[42]/SI and ran 27 minutes with no end. Each SI pin
-# short of the hold margin first gets delay cells of its own, up to SCAN_HOLD_PASSES in a row.
+# hold
+# Hold repair stays on an endpoint that it cannot mend, and does not end. In run 15 it stopped gaining at
+# -40.2 ps on bank_write_address[42]/SI and ran 27 minutes; in run 16, after SI pins had delay cells of
+# their own, it held at -11.1 ps on u_scale_merge.g_capture[2].rs_lane_q[13]/D for 360 iterations, with
+# setup violations allowed too. This step therefore puts delay cells in front of the pins themselves,
+# one a pass: SCAN_HOLD_CELL on SI pins, and DATA_HOLD_CELL on other pins with at least
+# DATA_HOLD_SETUP_FLOOR ps of setup slack. Pins with less are left to the ECO round. The cells are
+# inserted on placement estimates, since an incremental global route for each of them took 1.3 s, and
+# the pass then routes again in full: an incremental route over those new nets crashed in the
+# placer's callback (signal 11 in grt::GlobalRouter::addDirtyNet).
 source $::env(PROJECT_DIR)/flow/common/scan_hold.tcl
-for {set pass 0} {$pass < $::env(SCAN_HOLD_PASSES)} {incr pass} {
-  set scan_pins [scan_hold_pins $::env(HOLD_SLACK_MARGIN)]
-  puts "global_route: scan hold pass $pass, [llength $scan_pins] SI pins short of the margin"
-  if {[llength $scan_pins] == 0} {
+for {set pass 0} {$pass < $::env(HOLD_CELL_PASSES)} {incr pass} {
+  lassign [hold_pins $::env(HOLD_SLACK_MARGIN) $::env(DATA_HOLD_SETUP_FLOOR)] scan_pins data_pins
+  puts "global_route: hold pass $pass, [llength $scan_pins] SI pins and [llength $data_pins] other pins short of the margin"
+  if {[llength $scan_pins] + [llength $data_pins] == 0} {
     break
   }
-  # As after each repair, the incremental route starts after the edit: started ahead of it, it took the
-  # router out of its congestion allowance, and the parasitics update then stopped on GRT-0232.
+  estimate_parasitics -placement
   insert_hold_cells $scan_pins $::env(SCAN_HOLD_CELL) scan_hold_$pass
-  log_cmd global_route -start_incremental
+  insert_hold_cells $data_pins $::env(DATA_HOLD_CELL) data_hold_$pass
   log_cmd detailed_placement
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_hold.rpt
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   log_cmd estimate_parasitics -global_routing
 }
-
-# Hold repair stays on an endpoint that it cannot mend without a setup miss, and does not end: in
-# run 16 it held at -11.1 ps on u_scale_merge.g_capture[2].rs_lane_q[13]/D for 280 iterations with the
-# total at -25.0 ps. It may trade setup for hold here, and what that costs goes to the ECO round.
-repair_timing_helper -hold -allow_setup_violations
-log_cmd global_route -start_incremental
-log_cmd detailed_placement
-log_cmd global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
-log_cmd estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

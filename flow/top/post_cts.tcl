@@ -206,31 +206,7 @@ read_sdc $::env(SCULPTOR_SDC)
 # arrive early against the CLOCK_LEAF_PERCENTILE of its branch gets up to CLOCK_LEAF_MAX_STEPS delay
 # buffers in front of it, one for each CLOCK_DELAY_STEP of the gap. The trunk balance below then
 # aligns the branches.
-proc leaf_registers {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master_name]} {
-        lappend pins [get_pins "[$inst getName]/CLK"]
-      } elseif {[regexp {^(BUF|ICG)} $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
+source $::env(PROJECT_DIR)/flow/common/clock_sinks.tcl
 
 estimate_parasitics -placement
 set leaf_arrivals {}
@@ -238,7 +214,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_leaf_[0-9]+_(clk_trunk_.*)$} [$inst getName] -> branch]} {
     continue
   }
-  set pins [leaf_registers [[$inst findITerm Y] getNet]]
+  set pins [registers_below [[$inst findITerm Y] getNet]]
   set arrivals [lmap pin $pins {pin_arrival $pin}]
   set arrivals [lsearch -all -inline -not -exact $arrivals {}]
   if {[llength $arrivals] > 0} {

@@ -53,8 +53,8 @@ items, with their figures, are listed in `signoff/pending`.
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 12, 3af72ab |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 15: 492.7 ps insertion, 117.7 ps skew (top 375.0 to 492.7 ps, lanes 425.4 to 475.8 ps); run 12: 851.0 and 370.4 ps | `make check-clock-flat`, run 15, 4c63c07; run 12, 3af72ab |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV, lane sign-off e852765); top run 15 not counted (14 trunk delay buffers on no supply net); run 12: 9.73% at bank 10 with six M7 pairs | lane sign-off 24ec023; top sign-off run 15, 4c63c07; run 12, 3af72ab |
-| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | CI signoff coverage 45a2d02, lane sign-off e852765 |
-| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | CI signoff mutants 45a2d02, lane sign-off e852765 |
+| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of e6d0847, lane sign-off e852765 |
+| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of e6d0847 (record 2026-12-25-top-run16), lane sign-off e852765 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | func SS setup -467.4 ps, func FF hold -143.9 ps, shift hold -50.7 ps (SS) and -39.0 ps (FF) | `make check-flat-timing`, run 12, 3af72ab |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
