@@ -128,5 +128,26 @@ threads, lane of record's views) reads -90.8 ps on 2 endpoints after
 placement repair (TNS -100.3 ps, worst ``u_scale_queue.sb_data[52]``), with
 no bank writer path among them; run 16 read -158.7 ps on 621 endpoints at
 the same step. The sideband data registers now stand at their pins, so the
-373 um from the queue's slot select lies on their D paths, which the later
-repairs buffer. No tree, route or sign-off has been run with the change.
+373 um from the queue's slot select lies on their D paths. At placement the
+last stage of that wire (a BUFx16f driving 63.6 fF) read 843.7 ps of slew
+and 279.6 ps of wire delay: the setup repair after placement runs with
+buffer removal first, so the repeaters that design repair had put on the
+wire may have been taken out. The tree's design repair buffers it again;
+this has not been traced further. No tree, route or sign-off has been run with the change.
+
+The same trial went on through the tree and into global route at 71569da
+(``build/top_r``). After the tree's repair it read -99.7 ps on 257
+endpoints (worst ``u_distributor.g_lane[1].u_lane_gate.u_icg_clone8/ENA``),
+with 1,789 hold buffers and 77 leaf delay buffers. Global route before
+repair read -221.2 ps, TNS -63,950 ps and hold -79.7 ps; design repair
+cleared 465 slew misses with 751 buffers in 15 minutes. Setup repair was
+still running when this record was written, at -61.3 ps by its own table
+on 1,242 endpoints, worst ``u_feed.u_fifo.g_entry[0].u_gate.u_icg/ENA``
+(the feed's FIFO, which keeps its ring form); no bank writer path was
+among the worst. The run was stopped there, so the hold passes of the new
+step, the detailed route and the sign-off of the new RTL have not run.
+
+Not run this time on any run 16 database: detailed route, sign-off, flat
+timing, flat clock, IR, scan shift and the ECO round (whose new access-point
+retries and scan-hold cells are therefore untried).
+

@@ -311,6 +311,16 @@ the fix.
      - not run
      - not measured
      - 2026-12-25-top-run16
+   * - the same trial through the tree and global route
+     - 71569da
+     - global route (stopped in setup repair)
+     - -99.7 after the tree's repair, -221.2 at global route, -61.3 in setup repair (its own table, not finished)
+     - -63,950 at global route
+     - +15 after the tree's repair (1,789 hold buffers), -79.7 at global route
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run16
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -21,10 +21,15 @@ tree with margins on the repairs at global route (record
 last top with a routed database and a sign-off run (ten checks), reads
 setup -127.7 ps and hold -50.7 ps, flat insertion 492.7 ps (met) and skew
 117.7 ps (record 2026-12-24-top-clock-slvt). Top run 16 (record
-2026-12-25-top-run16) is built on the signed-off lane with its port
+2026-12-25-top-run16) was built on the signed-off lane with its port
 registers beside their pins, margins on design repair, buffered
-`test_mode`, a leaf balance after the tree, and hold repair at global
-route; its figures are in the record. The late revision's scripts exist
+`test_mode` and a leaf balance after the tree, and reached global route
+only: hold repair there stalled twice, and is now replaced by delay cells
+in front of the pins. The bank writer's FIFOs were then changed in the RTL
+(review row S7) to take their head select off the top's worst path; a
+trial of that RTL reached global route (-221.2 ps before repair) and was
+stopped in its setup repair. No top on the present RTL and flow is routed.
+The late revision's scripts exist
 and have run up to the detailed route on a copy of run 12 only. The open
 items, with their figures, are listed in `signoff/pending`.
 
@@ -35,7 +40,7 @@ items, with their figures, are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 15: WNS -26.3 ps on 186 endpoints after placement repair (ideal clocks, estimate); run 10: -4.8 ps (`make top-timing`) | top run 15, e9f7251; top run 10 of record 2026-12-24-top-route, ed9c465 |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | present RTL and flow: -90.8 ps on 2 endpoints (sideband data registers now at their pins, their 370 um D wire left unbuffered by the placement's setup repair); run 16: -158.7 ps on 621; run 15: -26.3 ps on 186 (ideal clocks, estimates) | top placement trial, e6d0847; run 16, 97f2f25; run 15, e9f7251 |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS | lane sign-off, e852765 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3), cleared by the detailed router (0 violations); run 14: 0 after repair | top run 15, 4c63c07; top run 14, 48cfe65 |
@@ -68,8 +73,8 @@ Closed: the specification and review table (rows S5 and S6 reviewed by a
 reviewer outside both changes, no failing case), the RTL of both levels at
 full size (`EXTRACT_UNITS` = 2), the reference model and the self-checking
 bench (12 runs), coverage and mutants, constraints for the func and shift
-modes and the revision's, both levels placed at 909 ps within the
-placement bar of -45 ps (lane +18.2 ps, top run 15 -26.3 ps), scan
+modes and the revision's, the lane placed at 909 ps within the placement
+bar of -45 ps (+18.2 ps; the top met it in run 15 at -26.3 ps), scan
 chains stitched by location at both levels with a shift simulation of each,
 the lane's sign-off (SIGNOFF PASS) with its views, scan shift, floorplan
 check and four-state check, both levels' clock trees, routing and GDS, the
@@ -78,7 +83,8 @@ routed levels, the floorplan, placement, chain, four-state and
 changed-cell checks with their failing cases, and `make handoff` for the
 base.
 
-Open: the top's setup (the bank writer's FIFO head select to
+Open: the top's placement on the present flow (-90.8 ps against the
+-45 ps bar, on the sideband data registers' D wire), the top's setup (the bank writer's FIFO head select to
 `bank_write_data`, which sizing and placement have not recovered in runs
 13 to 16; an RTL change is studied in record 2026-12-25-top-run16) and
 hold, port skew at FF, flat skew, slew, its drop, its whole sign-off run
