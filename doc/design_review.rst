@@ -199,11 +199,12 @@ the runs.
      - serious
      - The bank writer's FIFOs keep the head in entry 0 and shift the others
        toward it on a pop, so the head leaves a flop. The FIFO's behaviour at
-       its ports, the credit loop and the flop count are unchanged (plan,
-       Data flow).
+       its ports and the credit loop are unchanged (plan, Data flow). Each
+       FIFO loses its two 2-bit indices, so the bank writer holds 16 flops
+       fewer.
      - the bench (16 items) against the model; top placement, record
-       2026-12-25-top-run16. Not yet reviewed by a reviewer outside the
-       change.
+       2026-12-25-top-run16; reviewed outside the change, no failing case
+       (below).
    * - M17
      - Mutant 17 of the top's draw. Lane 1's seen bit in the scale merge
        never clears once set (``~pmax_done`` stuck at 0,
@@ -218,22 +219,6 @@ the runs.
        and the lanes leave reset one cycle after the merge.
      - Argued from the RTL. A scratch monitor never saw lane 1 report after
        the other three lanes (record 2026-12-24-bench-mutants).
-   * - M20
-     - Mutant 20 of the top's draw. The read clock of bank 2 is inverted
-       (``sculptor_bank_sram.sv`` line 18), so the bank reads on the falling
-       edge.
-     - none
-     - Equivalent in a zero-delay simulation. The feed's read enable and
-       address registers change on rising edges, and the falling-edge read
-       takes place half a cycle before the rising edge on which the bank
-       reads without the fault. Writes land only on rising edges and a read
-       of the word being written returns the old word, so both reads return
-       the same word. Even feed words read bank groups 0 and 1 and odd words
-       groups 2 and 3, and every issue steps the word number by one, so a
-       bank is never read in two consecutive cycles and its output holds
-       until the feed takes it on the second edge after the read enable was
-       registered.
-     - Argued from the RTL.
    * - M25
      - Mutant 25 of the top's draw. In lane 1's staging the buffer-1 bit of
        ``buffer_pending`` is inverted where entry 3 joins it
@@ -348,3 +333,16 @@ failing case was found. The cases worked were these.
 The reviewer also noted that plan, Clock gating and scan, does not list the
 queue's column-scale register among the gated registers, although the RTL
 gates it (``column_clk``).
+
+Row S7 was reviewed the same way by a reviewer outside the change, with the
+requirements, the plan and the RTL of the FIFO and the bank writer. No fault
+with a failing case was found. The reviewer's own directed testbenches, not
+kept in the repository, ran the shifting FIFO beside the ring FIFO and a
+queue model through every legal push and pop at every count, resets with the
+FIFO full and 200,000 random cycles, and the bank writer against a copy on
+the ring FIFO for 100,000 random cycles (869,447 bank writes compared). A
+bounded equivalence check in Yosys compared the two FIFOs for 30 cycles from
+reset with an ideal clock gate. Each of these failed on a copy whose push
+landed at the count instead of the count less the pop. Not checked: hold on
+the new entry-to-entry paths between gate clones (a static timing check),
+scan shift through the FIFOs, and the feed's FIFO, which keeps the ring form.

@@ -26,8 +26,12 @@ merge's new register. The survivors stand here, each with what was tried.
        the first B tile of ``test=all_b``
    * - 20
      - ``rtl/sculptor_bank_sram.sv:18``, bank read clock inverted
-     - argued equivalent, not proved: the feed never reads a bank in two
-       consecutive cycles and uses the data two edges after the read
+     - equivalent at the ports with the holding bank model, because the feed
+       never reads a bank in two consecutive cycles and takes the word one
+       edge after the read. Caught since the bank model leaves its output
+       unknown after an ``rclk`` edge without ``ren_in`` (``test=workload``
+       on the RTL of e6d0847, where it is bank 2, record
+       2026-12-25-top-run16)
    * - 25
      - ``rtl/sculptor_lane_staging.sv:171``, lane 1's pending bit of entry 3
        inverted

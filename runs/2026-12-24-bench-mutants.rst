@@ -70,7 +70,9 @@ Mutants 17, 20 and 108 are equivalent at the ports, 108 for resets of the
 specified length only. Mutants 25, 28, 96 and 109 are not reachable from the
 ports at these sizes. The arguments are rows M17 to M109 and L108 of the
 review table. No bench change would catch any of them, so the bench is
-unchanged and the runs below repeat the draw at freeze.
+unchanged and the runs below repeat the draw at freeze. Mutant 20 was later
+caught by a stricter bank model, which leaves its output unknown after a read
+clock edge without a read (record 2026-12-25-top-run16).
 
 .. code-block:: text
 

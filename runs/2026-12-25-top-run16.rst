@@ -120,8 +120,64 @@ cycle as before, so the credit loop (R = 4) is unchanged.
 The RTL change redraws the mutants. The survivors are 17, 25, 28, 95 and 108
 (the old 17, 25, 28, 96 and 109 of record 2026-12-24-bench-mutants) and a
 new one, 20: the read clock of bank 2 inverted (``rclk`` of
-``g_bank[2].u_bank.u_regfile``). The bench has no test for it yet; it stays
-a listed miss.
+``g_bank[2].u_bank.u_regfile``, which the mutated netlist drives with
+``clk`` XOR the mutant's select bit).
+
+Bank 2 then reads on the falling edge, half a cycle before the rising edge
+on which it reads without the fault, from the same enable, address and
+memory word. The bank model held its output until the next read, and the
+feed never reads a bank in two consecutive cycles, so the word was still
+on the output when the feed took it one edge after the read. The mutant was
+invisible at the ports with that model. The model
+(``tb/models/fakeregfile_128x64.sv``) now leaves ``rdata_out`` unknown after
+an ``rclk`` edge without ``ren_in``. The Liberty view allows this, since its
+arc from ``rclk`` to ``rdata_out`` has no condition on ``ren_in``. With the
+fault the word is gone at the edge on which the feed takes it, and every
+even feed word fails in bytes 16 to 23, which are sub-word 2 of line 0 and
+come from bank 2. The RTL and the draw are unchanged (the two runs'
+``mutants.csv`` list the same numbers and changes).
+
+.. code-block:: text
+
+   signoff run signoff/sculptor.toml --only lock,design,bench,coverage,mutants --out build/signoff/h_mut -j 3
+   PASS  bench        16 of 16 items passed, 117 s
+   PASS  coverage     3 of 3 items passed, 149 s
+   PASS  mutants      2 of 2 items passed, 848 s
+   20,all,caught,test=workload,rtl/sculptor_bank_sram.sv:18: ... inverted at pin rclk of g_bank[2].u_bank.u_regfile
+   BENCH FAIL at 428.593 ns, clk cycle 472: tile 3 word 0: got kind 1 plane 0 word 0 last 0,
+     want kind 1 plane 0 word 0 last 0, first data byte difference 16 (got 3c want 00)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Holding bank model (``build/signoff/rtl_shift``)
+     - Unknown output after an idle edge (``build/signoff/h_mut``)
+   * - Bench
+     - 16 of 16, ``cycles_per_tile`` 128.00
+     - 16 of 16, ``cycles_per_tile`` 128.00
+   * - Coverage, lines and branches
+     - 100%, 99.44%
+     - 100%, 99.44%
+   * - Mutants, whole draw
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - Mutants, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - Mutant 20
+     - survived
+     - caught by ``test=workload``
+
+Both runs are on the RTL of e6d0847. Before the full run, a bench built from
+the mutated netlist of ``build/signoff/rtl_shift`` ran ``test=all_a`` with
+mutant 20 on and off under each model. With the holding model both runs
+passed. With the new model the run without the mutant passed and the mutant
+failed at clock cycle 472. The four-state check's compile and
+simulation, run into ``build/h_mut/xcheck`` with the new model, gave XCHECK
+PASS (336 feed words, no unknown output). The gate-level runs (``gatesim``)
+were not made with the new model. The lane's SRAM model
+(``fakeram7_128x64``) was not changed.
 
 A placement of the top with the change (``make top-place TRIAL=_r``, three
 threads, lane of record's views) reads -90.8 ps on 2 endpoints after

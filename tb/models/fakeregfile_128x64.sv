@@ -18,10 +18,14 @@ module fakeregfile_128x64 (
     end
   end
 
-  // a read of the word being written returns the old word
+  // a read of the word being written returns the old word, and an rclk edge
+  // without ren_in leaves the output unknown, because the Liberty view lets
+  // rdata_out switch on every rising rclk
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
