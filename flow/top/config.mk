@@ -89,6 +89,7 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export PORT_REGISTER_INSET = 2
 export PORT_REGISTER_MAX_LOADS = 4
 export PORT_REGISTER_EXCLUDE = clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*
+export LOAD_REGISTER_CELLS = u_core_control.cfg_enable*
 # Routed wire runs longer than every estimate before it: in run 15, 229 pins exceeded the 320 ps slew
 # limit after routing although design repair at global route had cleared them all. Design repair at
 # every stage works to these margins, in percent.
@@ -119,8 +120,11 @@ export SRAM_CLOCK_PINS = wclk rclk
 # after clk (run 15 at the tree stage), over the flat insertion budget of 595 ps (plan, Clock
 # distribution).
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 30
+# Leaves of 30 sinks within 30 um drove up to 85 fF, and the registers of one unit came up to 190 ps apart
+# at SS (the scale merge's gated registers, run 17 at the tree stage, platform wire estimates). Leaves of
+# 16 within 20 um narrowed every unit's spread, the merge's to 117 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
 # A 60 um cluster left a register 61 um from its leaf with 250 ps of clock slew at TT. The tree builder's
 # delay buffers ahead of the register tree overshot the clock-gated branches by 100 ps at SS in the routed
 # lane, so only half are asked for. The lane's root still got seven of them, as before.

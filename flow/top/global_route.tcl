@@ -46,6 +46,7 @@ log_cmd estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
 
 # hold
 # Hold repair stays on an endpoint that it cannot mend, and does not end. In run 15 it stopped gaining at

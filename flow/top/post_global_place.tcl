@@ -132,4 +132,5 @@ puts [format "post_global_place: %d scale merge cells (%d by name, %d in the cap
   $count $registers [expr {$count - $registers}] [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}]]
 
 source $::env(PROJECT_DIR)/flow/top/port_registers.tcl
+source $::env(PROJECT_DIR)/flow/top/load_registers.tcl
 source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
