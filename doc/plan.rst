@@ -337,7 +337,11 @@ two lane pins. The same two buffers run down the channels between lanes 0
 and 1 and between lanes 2 and 3 to the south strip. Each region of the top
 (the north strip and the two halves of the south strip) gets one trunk leaf
 for its clock gates and one for its free registers, and the tree builder
-builds only the local trees below those leaves. Every clock gate is cloned
+builds only the local trees below those leaves, with leaf buffers of at
+most 16 sinks within 20 um. With 30 sinks within 30 um a leaf drove up to
+85 fF, and the gated registers of the scale merge came up to 190 ps apart at
+SS at the tree stage (run 17); with 16 within 20 um they came 117 ps apart.
+Every clock gate is cloned
 per cluster of at most 16 registers within 30 um, as an ICGx4, and placed
 among them, so that a gated register comes one gate delay after the local
 tree, and the gate's enable is timed against nearly the same clock as its
@@ -493,7 +497,13 @@ and they piled against its walls. In the same step every port buffer, and
 every register that drives an output port or takes an input port through
 repeaters alone, is moved beside its pin. Left to the placer, the sideband
 registers stood up to 373 um from their pins (run 15), and the wire to the
-pin then fell inside the port budget. The lane's SRAMs
+pin then fell inside the port budget. The core's enable register is moved
+the same way, to the middle of its loads in the distributor and the scale
+queue. The placer had left it at the west edge beside the configuration
+capture, 222 um from the distributor's start logic, and its paths to the
+lane gates' enables carried most of the setup TNS after the tree (run 17).
+Its D input, which changes only on a configuration capture, then carries the
+long wire. The lane's SRAMs
 stand in a column on its east side, pins facing west toward the logic, with
 the staging and pass one to the north and the extraction units and stager
 between the SRAMs and the south edge. The lane's pins are ``in_*``,

@@ -95,7 +95,7 @@ export LOAD_REGISTER_CELLS = u_core_control.cfg_enable*
 # every stage works to these margins, in percent.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/top/post_detail_place.tcl
 export PLACE_DENSITY = 0.60
 # The placer's timing-driven rounds size and buffer the design and, by default, keep those changes. On
 # the final lane views the second round kept 6,412 new buffers at 19% overflow, and the half-perimeter
