@@ -115,7 +115,10 @@ for {set pass 0} {$pass < $::env(ECO_SCAN_HOLD_PASSES)} {incr pass} {
   }
   insert_hold_cells $scan_pins $::env(ECO_SCAN_HOLD_CELL) eco_scan_hold_$pass
 }
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Hold repair holds on an endpoint that it cannot mend (the top's global route in runs 15 and 16), so it
+# stops after ECO_HOLD_ITERATIONS and leaves the rest to the stragglers' delay cells.
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
 
 # hold stragglers
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell in front of its pin, unless
@@ -128,6 +131,10 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 set straggler_setup 60
 set straggler 0
 foreach pin $straggler_pins {
+  if {[get_pins -quiet [get_full_name $pin]] eq ""} {
+    puts "eco: hold straggler at port [get_full_name $pin] left"
+    continue
+  }
   set setup_slack [get_property $pin slack_max]
   if {$setup_slack < $straggler_setup} {
     puts [format "eco: hold straggler %s left, setup slack %.1f ps" [get_full_name $pin] $setup_slack]
