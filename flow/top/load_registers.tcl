@@ -2,9 +2,12 @@
 # The placer keeps a register beside the logic that computes it, and leaves its one far load at the end
 # of a long wire. The core's enable stood at the west edge beside the configuration capture, 222 um from
 # the distributor's start logic, and its path through the lane gates' enables carried 30,000 of the
-# 38,800 ps of setup TNS after the tree (run 17 at that stage). The registers named in
+# 38,800 ps of setup TNS after the tree (run 17 at that stage). With it moved, the configuration-wanted
+# register beside it carried 18,000 of 18,500 ps at global route (run 18). The registers named in
 # LOAD_REGISTER_CELLS are moved to the middle of their loads outside their own unit, reached through
-# repeaters, so that the long wire falls on their D side, where a whole cycle carries it.
+# repeaters, so that the long wire falls on their D side, where a whole cycle carries it. A synchronizer's
+# first stage in another clock domain (LOAD_REGISTER_SKIP) does not count as a load, since the crossing
+# bounds that wire on its own.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -34,7 +37,15 @@ proc register_loads {inst} {
           }
         }
       } elseif {[lindex [split [$load getName] .] 0] ne $unit} {
-        lappend loads $load
+        set skipped 0
+        foreach pattern $::env(LOAD_REGISTER_SKIP) {
+          if {[string match $pattern [$load getName]]} {
+            set skipped 1
+          }
+        }
+        if {!$skipped} {
+          lappend loads $load
+        }
       }
     }
   }
