@@ -2,10 +2,14 @@ include = "signoff/sculptor.limits.toml"
 design = "designs/sculptor.json"
 patience = 4
 
+# the top's database of record; a trial is judged with -D top=build/top_x/results
+[vars]
+top = "build/top/results"
+
 [files]
-synth = "build/top/results/1_2_yosys.v"
-odb = "build/top/results/6_final.odb"
-gds = "build/top/results/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

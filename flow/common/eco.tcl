@@ -66,9 +66,10 @@ foreach net [$block getNets] {
     }
   }
 }
-# A clock gate held as dont_touch stops buffering of its enable net (RSZ-3006), so the gates join the
-# frozen cells after slew repair, which sizes only the drivers of signal nets. Their masters and
-# places are compared after it.
+# A clock gate held as dont_touch stops buffering of its enable net (RSZ-3006) in slew repair, and stops
+# setup repair with an error when it rebuffers that net (ODB-0370 on u_scale_merge.u_scale_gate's clone,
+# top run 18). The gates are left free, since every ICG master is barred from use, and their masters
+# and places are compared after the repairs.
 set clock_gates {}
 foreach inst [lsort -unique $clock_drivers] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -92,16 +93,6 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 # read 350 ps against 320), so slew and capacitance are repaired first, on sign-off's parasitics.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 report_check_types -max_slew -max_capacitance -violators
-set changed_gates 0
-foreach {inst master location} $clock_gates {
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-    incr changed_gates
-  }
-  $inst setDoNotTouch 1
-}
-if {$changed_gates} {
-  error "eco: slew repair changed $changed_gates clock gates"
-}
 # Frozen placement counts a removed cell, so no buffer is taken out.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal -verbose
 # An SI pin whose driver also feeds a critical setup path holds hold repair on itself (run 15 at global
@@ -146,6 +137,15 @@ foreach pin $straggler_pins {
 }
 puts "eco: $straggler delay cells on hold stragglers"
 report_corners repaired
+set changed_gates 0
+foreach {inst master location} $clock_gates {
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    incr changed_gates
+  }
+}
+if {$changed_gates} {
+  error "eco: repair changed $changed_gates clock gates"
+}
 
 # legalization of new and resized cells
 set locked {}

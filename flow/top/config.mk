@@ -91,6 +91,7 @@ export PORT_REGISTER_MAX_LOADS = 4
 export PORT_REGISTER_EXCLUDE = clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*
 export LOAD_REGISTER_CELLS = u_core_control.cfg_enable* u_core_control.cfg_wanted*
 export LOAD_REGISTER_SKIP = *_sync.stage1_q*
+export LOAD_REGISTER_FAR = 50
 # Routed wire runs longer than every estimate before it: in run 15, 229 pins exceeded the 320 ps slew
 # limit after routing although design repair at global route had cleared them all. Design repair at
 # every stage works to these margins, in percent.

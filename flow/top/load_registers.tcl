@@ -4,15 +4,17 @@
 # the distributor's start logic, and its path through the lane gates' enables carried 30,000 of the
 # 38,800 ps of setup TNS after the tree (run 17 at that stage). With it moved, the configuration-wanted
 # register beside it carried 18,000 of 18,500 ps at global route (run 18). The registers named in
-# LOAD_REGISTER_CELLS are moved to the middle of their loads outside their own unit, reached through
-# repeaters, so that the long wire falls on their D side, where a whole cycle carries it. A synchronizer's
-# first stage in another clock domain (LOAD_REGISTER_SKIP) does not count as a load, since the crossing
-# bounds that wire on its own.
+# LOAD_REGISTER_CELLS are moved to the middle of their loads farther than LOAD_REGISTER_FAR um, reached
+# through repeaters, so that the long wire falls on their D side, where a whole cycle carries it.
+# Synthesis flattens the logic, so a load's name does not tell its unit, and a near load such as the
+# register's own hold mux, counted in, held the enable register half way to the distributor (runs 18
+# and 20). A synchronizer's first stage in another clock domain (LOAD_REGISTER_SKIP) does not count as a
+# load, since the crossing bounds that wire on its own.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc register_loads {inst} {
-  set unit [lindex [split [$inst getName] .] 0]
+proc register_loads {inst far} {
+  lassign [$inst getLocation] x y
   set loads {}
   set pending {}
   foreach iterm [$inst getITerms] {
@@ -36,8 +38,9 @@ proc register_loads {inst} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[lindex [split [$load getName] .] 0] ne $unit} {
-        set skipped 0
+      } else {
+        lassign [$load getLocation] load_x load_y
+        set skipped [expr {abs($load_x - $x) + abs($load_y - $y) <= $far}]
         foreach pattern $::env(LOAD_REGISTER_SKIP) {
           if {[string match $pattern [$load getName]]} {
             set skipped 1
@@ -64,9 +67,9 @@ foreach inst [$block getInsts] {
   if {!$wanted} {
     continue
   }
-  set loads [register_loads $inst]
+  set loads [register_loads $inst [expr {round($::env(LOAD_REGISTER_FAR) * $dbu)}]]
   if {[llength $loads] == 0} {
-    error "load_registers: $name has no load outside its unit"
+    error "load_registers: $name has no load farther than $::env(LOAD_REGISTER_FAR) um"
   }
   set x 0
   set y 0
@@ -79,7 +82,7 @@ foreach inst [$block getInsts] {
   set y [expr {$y / [llength $loads]}]
   lassign [$inst getLocation] old_x old_y
   $inst setLocation $x $y
-  puts [format "load_registers: %s moved %.1f um to the middle of %d loads outside its unit" $name \
+  puts [format "load_registers: %s moved %.1f um to the middle of %d far loads" $name \
     [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [llength $loads]]
   incr moved_load_registers
 }
