@@ -242,10 +242,14 @@ for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
     error "eco: detailed route failed: $message"
   }
   set released 0
+  # The router prints the names as the database holds them, with escaped brackets.
   foreach {match pin_name} $pins {
-    set pin_name [string map {\\ {}} $pin_name]
     set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: DRT-1231 names $pin_name, which is not in the design"
     }

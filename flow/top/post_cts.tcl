@@ -284,7 +284,17 @@ foreach inst [$block getInsts] {
     incr clock_cells
   }
 }
-puts "post_cts: $clock_cells clock cells set dont_touch"
+# The resizer's gate cloning took the north free leaf buffer for all that (clone_1_clk_trunk_north_free
+# in run 18), and its clone drove the core reset synchronizer 170 ps ahead of the other registers. The
+# clock nets are held as well.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+puts "post_cts: $clock_cells clock cells and $clock_nets clock nets set dont_touch"
 
 # Port budgets count from the mean clock arrival, so the constraints are read again on the built tree
 # before timing repair.
