@@ -321,6 +321,66 @@ the fix.
      - not run
      - not measured
      - 2026-12-25-top-run16
+   * - top run 17, shifting FIFOs, resumed from the trial's tree
+     - 1daf84c
+     - global route (stopped in its hold step on an output port)
+     - -99.7 after the tree's repair, -221.2 at global route, -118.1 after setup repair
+     - -63,950 at global route, -13,774 after repair
+     - +15 after the tree's repair, -112.1 after setup repair
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run18
+   * - top run 18, enable register beside its loads, 16-sink clock leaves
+     - 132a39d
+     - GDS
+     - -173.2 after placement, -38.9 after the tree's repair, -204.4 at global route, -65.4 after setup repair, -105.7 after the hold cells
+     - -51,894 at global route, -886 after setup repair, -5,514 after the hold cells
+     - +10.4 after the tree's repair, -56.6 at global route, -19.8 after the hold cells
+     - 9 at global route (M4, M5), cleared by the detailed router
+     - 2 (M5 shorts at lanes 1 and 2's north edges)
+     - 10,722 (sign-off)
+     - 2026-12-25-top-run18
+   * - top run 19, repair on the legal placement
+     - 8a54cef
+     - global route (stopped in design repair for run 20)
+     - -20.6 after placement, -20.7 after the tree's repair, -169.4 at global route
+     - -311 after placement, -32,556 at global route
+     - +15 after the tree's repair, -71.6 at global route
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run18
+   * - top run 20, configuration-wanted register beside the distributor
+     - 6082b86
+     - global route
+     - -12.3 after placement, -18.6 after the tree's repair (1 endpoint), -161.3 at global route, -97.3 after setup repair, -137.5 after the hold cells
+     - -42 after placement, -39,620 at global route, -1,289 after setup repair, -19,184 after the hold cells
+     - +15 after the tree's repair, -52.3 at global route, -34.3 after the hold cells
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run18
+   * - top run 21, control registers beside their far loads
+     - 47e89aa
+     - global route
+     - -28.8 after placement, -7.3 after the tree's repair (1 endpoint), -189.0 at global route, -131.5 after setup repair, -124.2 after the hold cells
+     - -1,089 after placement, -40,529 at global route, -3,254 after setup repair, -14,588 after the hold cells
+     - +15 after the tree's repair, -39.0 at global route, -26.0 after the hold cells
+     - not measured
+     - not run
+     - not measured
+     - 2026-12-25-top-run18
+   * - ECO round on top run 18
+     - 11b0b1a
+     - detailed route (stopped unfinished)
+     - -160.6 before, -14.2 after repair (sign-off's parasitics, before its route)
+     - -18,352 before, -36.6 after repair
+     - -39.3 before, +15.0 after repair
+     - n/a
+     - 15,725 at 90% of the route's first pass
+     - 631 cells added, 638 resized
+     - 2026-12-25-top-run18
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

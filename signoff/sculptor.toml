@@ -2,12 +2,13 @@ include = "signoff/sculptor.limits.toml"
 design = "designs/sculptor.json"
 patience = 4
 
-# the top's database of record; a trial is judged with -D top=build/top_x/results
+# the top's synthesis and its database of record (make signoff-top names the record's folder)
 [vars]
+synthesis = "build/top/results"
 top = "build/top/results"
 
 [files]
-synth = "$top/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 

@@ -11,27 +11,27 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 32 SRAMs in all. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Routed top of run 15, 444 x 296 um, from the flow's final report](runs/top_routed.png)
+![Routed top of run 18, 444 x 296 um, from the flow's final report](runs/top_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
 lane partition signs off: `sculptor_lane` gives SIGNOFF PASS (setup
-+6.1 ps, hold +7.3 ps, 28 checks) on the lane of record, rebuilt from its
-tree with margins on the repairs at global route (record
-2026-12-25-lane-route-margins, e852765). The top does not. Top run 15, the
-last top with a routed database and a sign-off run (ten checks), reads
-setup -127.7 ps and hold -50.7 ps, flat insertion 492.7 ps (met) and skew
-117.7 ps (record 2026-12-24-top-clock-slvt). Top run 16 (record
-2026-12-25-top-run16) was built on the signed-off lane with its port
-registers beside their pins, margins on design repair, buffered
-`test_mode` and a leaf balance after the tree, and reached global route
-only: hold repair there stalled twice, and is now replaced by delay cells
-in front of the pins. The bank writer's FIFOs were then changed in the RTL
-(review row S7) to take their head select off the top's worst path; a
-trial of that RTL reached global route (-221.2 ps before repair) and was
-stopped in its setup repair. No top on the present RTL and flow is routed.
-The late revision's scripts exist
-and have run up to the detailed route on a copy of run 12 only. The open
-items, with their figures, are listed in `signoff/pending`.
++6.1 ps, hold +7.3 ps, 28 checks) on the lane of record (record
+2026-12-25-lane-route-margins, e852765). The top does not. Top run 18
+(132a39d, record 2026-12-25-top-run18) is the last top routed to GDS and
+run through the whole sign-off: 22 checks pass (among them LVS, DRC,
+equivalence, gate-level runs and the grid), and it reads setup -160.6 ps at
+SS, hold -39.3 ps at FF, port skew 75.9 ps, 49 slew misses, IR drop 3.36%
+and two M5 shorts at lane edges. Its flat clock skew is 365.5 ps (195.5 ps
+without the reset synchronizer that a cloned clock buffer drives). The
+scripted ECO round on run 18 repaired its timing to -14.2 ps setup and
++15.0 ps hold on sign-off's parasitics, but its detailed route did not
+finish this stop. Later runs moved the two configuration registers whose
+wires carried most of the setup TNS beside the distributor and added
+repair on the legal placement: run 20 (6082b86) placed at -12.3 ps and
+read -18.6 ps after the tree, and run 21 (47e89aa) was in its global route
+at this stop. The late revision's scripts exist and have run up to the
+detailed route on a copy of run 12 only. The open items, with their
+figures, are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -40,27 +40,28 @@ items, with their figures, are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | present RTL and flow: -90.8 ps on 2 endpoints (sideband data registers now at their pins, their 370 um D wire left unbuffered by the placement's setup repair); run 16: -158.7 ps on 621; run 15: -26.3 ps on 186 (ideal clocks, estimates) | top placement trial, e6d0847; run 16, 97f2f25; run 15, e9f7251 |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 20: -12.3 ps (TNS -42 ps) after legalization; run 19: -20.6 ps; run 18: -173.2 ps after legalization (-90.8 ps in the repair table before it) (ideal clocks, estimates) | top run 20, 6082b86; run 19, 8a54cef; run 18, 132a39d |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS | lane sign-off, e852765 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
-| Top global route | no overflow | run 15: 8 before repair (M4 5, M5 3), cleared by the detailed router (0 violations); run 14: 0 after repair | top run 15, 4c63c07; top run 14, 48cfe65 |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 15: setup -127.7 ps at SS (462 endpoints), output -8.9 ps, hold -23.1 ps at TT and -50.7 ps at FF (159 endpoints); run 12: -466.2 ps and -143.7 ps | partial top sign-off, run 15, 4c63c07; top sign-off, run 12, 3af72ab |
-| Top LVS | no short, no open | run 15: LVS passes (final lane abstract); run 12: 19 shorts in the lanes' edge strips | top sign-off lvs, run 15, 4c63c07; run 12, 3af72ab |
+| Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 18 | top sign-off, run 18, 132a39d |
+| Top global route | no overflow | run 18: 9 before repair (M4, M5); the detailed router ended on 2 M5 shorts at the lanes' north edges | top run 18, 132a39d |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); the ECO round on it: -14.2 ps and +15.0 ps before its route, which did not finish | top sign-off, run 18, 132a39d; ECO round, 11b0b1a |
+| Top LVS | no short, no open | run 18: LVS passes; the routing check lists the 2 M5 shorts above | top sign-off, run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
-| Free M7 tracks at the top | at least a third | 69.7% of M7 tracks free with 36 power pairs, no shape inside the 6 bands (routed top) | `make check-m7-tracks`, run 15, 4c63c07 |
+| Free M7 tracks at the top | at least a third | 66.9% of M7 tracks free, no shape inside the 6 bands (routed top) | `make check-m7-tracks`, run 18, 132a39d |
 | Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
-| SLVT cells | at most 35% | 6.8% of all cells (top and four lanes, final netlists) | `make check-slvt`, run 15, 4c63c07 |
+| SLVT cells | at most 35% | 6.8% of all cells (top 9.1%, final netlists) | `make check-slvt`, run 18, 132a39d |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not built: the ECO round on a copy of run 12 changed 315 of 67,815 cells (0.46%) and stopped in its detailed route at a 12 GB limit | record 2026-12-24-eco-revision, 2fe0e2c |
-| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 44,577 | top sign-off, 3d10cdc |
+| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 45,526 | top sign-off, run 18, 132a39d |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 12, 3af72ab |
-| Clock insertion / skew | 595 ps / 100 ps flat | routed run 15: 492.7 ps insertion, 117.7 ps skew (top 375.0 to 492.7 ps, lanes 425.4 to 475.8 ps); run 12: 851.0 and 370.4 ps | `make check-clock-flat`, run 15, 4c63c07; run 12, 3af72ab |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV, lane sign-off e852765); top run 15 not counted (14 trunk delay buffers on no supply net); run 12: 9.73% at bank 10 with six M7 pairs | lane sign-off 24ec023; top sign-off run 15, 4c63c07; run 12, 3af72ab |
+| Clock insertion / skew | 595 ps / 100 ps flat | routed run 18: 562.3 ps insertion, 365.5 ps skew (195.5 ps without the core reset synchronizer, which a cloned clock buffer drives at 196.8 ps); run 15: 492.7 and 117.7 ps | `make check-clock-flat`, run 18, 132a39d; run 15, 4c63c07 |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.36% (23.5 mV at lane 1); 3.75% in sum | lane sign-off e852765; top sign-off, run 18, 132a39d |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of e6d0847, lane sign-off e852765 |
-| Mutants, top / lane | 85% of 30 and 70% of 20 | top 26 of 30 (86.7%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of e6d0847 (record 2026-12-25-top-run16), lane sign-off e852765 |
-| Flat timing, both levels | setup and hold >= 0, every mode and corner | func SS setup -467.4 ps, func FF hold -143.9 ps, shift hold -50.7 ps (SS) and -39.0 ps (FF) | `make check-flat-timing`, run 12, 3af72ab |
+| Mutants, top / lane | 85% of 30 and 70% of 20 | top 27 of 30 (90.0%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants with the stricter bank model, 4ca5b1a (record 2026-12-25-top-run16); lane sign-off e852765 |
+| Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 18 with four lanes: func SS setup -270.6 ps (971 endpoints, scale merge to lane 0's column scales), func hold -25.5 ps (SS) and -39.3 ps (FF); shift mode passes (hold +30.9 ps SS, +0.1 ps FF) | `make check-flat-timing`, run 18, 132a39d |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
 Figures at placement use ideal clocks and placement parasitics, and the SRAMs
@@ -69,12 +70,14 @@ run table and the record of each run that decided something.
 
 ## Status
 
-Closed: the specification and review table (rows S5 and S6 reviewed by a
-reviewer outside both changes, no failing case), the RTL of both levels at
-full size (`EXTRACT_UNITS` = 2), the reference model and the self-checking
-bench (12 runs), coverage and mutants, constraints for the func and shift
-modes and the revision's, the lane placed at 909 ps within the placement
-bar of -45 ps (+18.2 ps; the top met it in run 15 at -26.3 ps), scan
+Closed: the specification and review table (rows S5, S6 and S7 reviewed
+by a reviewer outside the changes, no failing case), the RTL of both levels
+at full size (`EXTRACT_UNITS` = 2), the reference model and the
+self-checking bench (12 runs), coverage and mutants, constraints for the
+func and shift modes and the revision's, both levels placed at 909 ps
+within the placement bar of -45 ps (lane +18.2 ps, top -12.3 ps in run
+20), the top's routed sign-off items other than those open below (LVS,
+DRC, equivalence, gate-level runs, grid, crossings), scan
 chains stitched by location at both levels with a shift simulation of each,
 the lane's sign-off (SIGNOFF PASS) with its views, scan shift, floorplan
 check and four-state check, both levels' clock trees, routing and GDS, the
@@ -83,16 +86,12 @@ routed levels, the floorplan, placement, chain, four-state and
 changed-cell checks with their failing cases, and `make handoff` for the
 base.
 
-Open: the top's placement on the present flow (-90.8 ps against the
--45 ps bar, on the sideband data registers' D wire), the top's setup (the bank writer's FIFO head select to
-`bank_write_data`, which sizing and placement have not recovered in runs
-13 to 16; an RTL change is studied in record 2026-12-25-top-run16) and
-hold, port skew at FF, flat skew, slew, its drop, its whole sign-off run
-and its flat timing; seven surviving mutants, six of them argued equivalent
-or unreachable in the review table and the top's survivor 20 of the new
-draw (bank 2's read clock inverted) without a test yet; the late revision's database, sign-off
-and views, which wait for a closed base; a clean `make signoff` run, which
-has not been made.
+Open: the top's setup, hold, port skew, clock slew and slew (run 18's
+sign-off), its flat skew, its IR drop, two M5 shorts at the lanes' north
+edges, its flat timing, the ECO round's routed database, six surviving
+mutants (argued equivalent or unreachable in the review table), the late
+revision's database, sign-off and views, which wait for a closed base, and
+a clean `make signoff` run, which has not been made.
 
 ## Release
 
