@@ -233,12 +233,34 @@ routed top's abstract equal to the lane's final one. Its sign-off run
    * - lvs, gatesim, equiv, rtl, structure, crossings, power, bench, coverage
      - pass (gate-level runs 24 of 24)
 
+The run failed three checks outright. ``grid`` failed only on its pending
+row from run 15, which no longer applies and is removed. ``levels`` failed
+because the lane's sign-off report predated the RTL change of e6d0847:
+
+.. code-block:: text
+
+   fail sculptor_lane: build/signoff/sculptor_lane/report.json says PASS, but changed since: rtl/sculptor_gated_fifo.sv, rtl/sculptor_bank_writer.sv
+
+The lane's sign-off was run again on the same lane (b01a3a0) and gives
+SIGNOFF PASS on 29 checks. ``record`` failed since the recorded figures
+are run 12's (see the pending list).
+
 The project's own checks on it: SLVT share 6.8% of all cells (passes),
 free M7 tracks 66.9% (passes), the top floorplan check passes, and the
 flat clock check fails at 365.5 ps of skew: the core reset synchronizer's
 three stages come at 196.8 ps and the other registers from 366.8 ps (scale
 queue slot 3) to 562.3 ps (the distributor's lane 2 registers). Without
-the synchronizer the spread is 195.5 ps, against 117.7 ps in run 15.
+the synchronizer the spread is 195.5 ps, against 117.7 ps in run 15. That
+synchronizer hangs on ``clone_1_clk_trunk_north_free``, a copy of the north
+free leaf buffer that setup repair made after the tree although the buffer
+was dont_touch; the clock nets are held too since 11b0b1a. Flat timing with
+the four lanes (``make check-flat-timing``) fails on the func mode at SS,
+setup -270.6 ps on 971 endpoints (worst ``u_scale_merge.scale_data[303]``
+to ``u_lane0/u_scales.pending_cols_q[303]``), hold -25.5 ps at SS and
+-39.3 ps at FF; the shift mode passes (hold +30.9 ps at SS, +0.1 ps at FF).
+The scan shift simulation of the routed top with its lanes (``make
+top-scan-shift``) passes: 32 chains, 51,515 flops, 74,661 scan_out checks
+and 51,515 flop checks without a mismatch.
 
 ECO round on run 18
 -------------------

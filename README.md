@@ -15,8 +15,9 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 
 The design is **not signed off**, and release 1.0 has not been made. The
 lane partition signs off: `sculptor_lane` gives SIGNOFF PASS (setup
-+6.1 ps, hold +7.3 ps, 28 checks) on the lane of record (record
-2026-12-25-lane-route-margins, e852765). The top does not. Top run 18
++6.1 ps, hold +7.3 ps) on the lane of record (record
+2026-12-25-lane-route-margins, e852765), and again on 29 checks at
+b01a3a0. The top does not. Top run 18
 (132a39d, record 2026-12-25-top-run18) is the last top routed to GDS and
 run through the whole sign-off: 22 checks pass (among them LVS, DRC,
 equivalence, gate-level runs and the grid), and it reads setup -160.6 ps at
@@ -56,7 +57,7 @@ figures, are listed in `signoff/pending`.
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not built: the ECO round on a copy of run 12 changed 315 of 67,815 cells (0.46%) and stopped in its detailed route at a 12 GB limit | record 2026-12-24-eco-revision, 2fe0e2c |
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 45,526 | top sign-off, run 18, 132a39d |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
-| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top with its lanes: 32 chains, 51,531 flops, 74,837 scan_out and 51,531 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 12, 3af72ab |
+| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 18: 562.3 ps insertion, 365.5 ps skew (195.5 ps without the core reset synchronizer, which a cloned clock buffer drives at 196.8 ps); run 15: 492.7 and 117.7 ps | `make check-clock-flat`, run 18, 132a39d; run 15, 4c63c07 |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.36% (23.5 mV at lane 1); 3.75% in sum | lane sign-off e852765; top sign-off, run 18, 132a39d |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of e6d0847, lane sign-off e852765 |
