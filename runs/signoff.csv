@@ -2,18 +2,18 @@ name,figure,value
 sculptor,bench_cycles_per_tile,128
 sculptor,bench_cycles_per_tile_a,128
 sculptor,bench_cycles_per_tile_b,128
-sculptor,cell_area_um2,10477.3
+sculptor,cell_area_um2,10722
 sculptor,core_area_um2,130006
 sculptor,die_area_um2,131601
-sculptor,excepted_endpoints,1204
+sculptor,excepted_endpoints,1172
 sculptor,exceptions,14
-sculptor,hold_slack_ns,-0.143743
+sculptor,hold_slack_ns,-0.039269
 sculptor,max_delays_ns,10.909
 sculptor,period_ns,0.909
-sculptor,power_mw,156.235
-sculptor,setup_slack_ns,-0.466159
-sculptor,synth_cells,44577
-sculptor,timed_endpoints,66651
+sculptor,power_mw,273.381
+sculptor,setup_slack_ns,-0.160567
+sculptor,synth_cells,45526
+sculptor,timed_endpoints,68805
 sculptor,wire_length_um,1.563e+06
 sculptor_lane,bench_cycles_per_tile,128
 sculptor_lane,bench_cycles_per_tile_a,128
