@@ -53,6 +53,9 @@ foreach corner $::env(CORNERS) {
 }
 report_corners before
 
+source $::env(PROJECT_DIR)/flow/common/clock_clones.tcl
+set clone_nets [remove_clock_clones $block]
+
 # frozen clock tree
 set clock_drivers {}
 foreach net [$block getNets] {
@@ -206,7 +209,7 @@ dict for {name before} $cells_before {
 }
 
 set unrouted 0
-foreach name [lsort -unique $changed_nets] {
+foreach name [lsort -unique [concat $changed_nets $clone_nets]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -215,6 +218,34 @@ foreach name [lsort -unique $changed_nets] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rewired rewired"
 puts "eco: wires removed from $unrouted nets"
+
+# The nets that the base's detailed route left with violations are routed again as well (run 18 ended
+# on two M5 shorts between top nets and the lanes' obstructions at their north edges).
+set drc_nets {}
+set file [open $::env(ECO_BASE_DRC)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend drc_nets $name
+    }
+  }
+}
+close $file
+set released 0
+foreach name [lsort -unique $drc_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: the base's route report names net $name, which is not in the design"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+}
+puts "eco: [llength [lsort -unique $drc_nets]] nets with violations in the base's route, $released wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
