@@ -1,10 +1,10 @@
 PROJECT_DIR := $(CURDIR)
 NUM_CORES ?= 8
 # Each level's database of record. The ECO rounds (make lane-eco, top-eco) write theirs under
-# build/LEVEL_eco; the lane's round has not yet routed clean (runs/2026-12-24-closure-rounds.rst), so the
-# records are the flow's final databases.
+# build/LEVEL_eco. The lane's record is the flow's final database, which signs off without its round; the
+# top's is its ECO round's (runs/2026-12-25-top-run21.rst).
 LANE_RECORD = build/lane/results/6_final
-TOP_RECORD = build/top/results/6_final
+TOP_RECORD = build/top_eco/results/6_final
 # A trial runs in build/LEVEL$(TRIAL), from results copied there (make top-do-3_3_place_gp TRIAL=_b).
 TRIAL ?=
 
@@ -253,7 +253,7 @@ ci:
 # whole sign-off, outside CI: both levels to GDS, the command at each level, then the project's own checks
 # Every step runs even after a failure, so that one run lists every miss.
 # The revision's ECO reads the base's sign-off parasitics, so it follows the base's sign-off run.
-SIGNOFF_BUILD = lane-final lane-final-views top-final
+SIGNOFF_BUILD = lane-final lane-final-views top-final top-eco
 SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck \
 	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan \
 	top-rev signoff-rev handoff
@@ -261,7 +261,7 @@ SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck 
 signoff-lane:
 	signoff run signoff/sculptor_lane.toml --out build/signoff/sculptor_lane -j $(NUM_CORES)
 signoff-top:
-	signoff run signoff/sculptor.toml --out build/signoff/sculptor -j $(NUM_CORES)
+	signoff run signoff/sculptor.toml -D top=$(dir $(TOP_RECORD)) --out build/signoff/sculptor -j $(NUM_CORES)
 xcheck:
 	scripts/xcheck.sh
 signoff:
@@ -386,8 +386,11 @@ ECO_CAP_MARGIN ?= 10
 LANE_ECO_REPAIR_TNS ?= 100
 TOP_ECO_REPAIR_TNS ?= 20
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
-# 1 routes every net again from its guides, 0 only the nets that the round changed
-ECO_REROUTE_ALL ?= 0
+# 1 routes every net again from its guides, 0 only the nets that the round changed. At the top the
+# changed nets alone (4,398 on run 18) stayed near 13,700 violations from the 5th to the 64th iteration
+# of the route, among the wires that the round kept (runs/2026-12-25-top-run21.rst).
+LANE_ECO_REROUTE_ALL ?= 0
+TOP_ECO_REROUTE_ALL ?= 1
 ECO_ACCESS_RETRIES ?= 3
 ECO_SCAN_HOLD_PASSES ?= 3
 ECO_SCAN_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
@@ -403,7 +406,7 @@ define eco_round
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_ODB=$(abspath $(2)).odb ECO_SPEF=$(abspath $(2)).spef ECO_SDC=$(abspath $(2)).sdc \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(3) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(3) ECO_REROUTE_ALL=$(4) \
 		ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) ECO_SCAN_HOLD_PASSES=$(ECO_SCAN_HOLD_PASSES) ECO_SCAN_HOLD_CELL=$(ECO_SCAN_HOLD_CELL) \
 		ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_BASE_DRC=$(abspath $(dir $(2))../reports/5_route_drc.rpt)
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds
@@ -412,9 +415,9 @@ endef
 
 .PHONY: lane-eco top-eco
 lane-eco: $(KIT_COPIES)
-	$(call eco_round,lane,$(LANE_ECO_BASE),$(LANE_ECO_REPAIR_TNS))
+	$(call eco_round,lane,$(LANE_ECO_BASE),$(LANE_ECO_REPAIR_TNS),$(LANE_ECO_REROUTE_ALL))
 top-eco: $(KIT_COPIES)
-	$(call eco_round,top,$(TOP_ECO_BASE),$(TOP_ECO_REPAIR_TNS))
+	$(call eco_round,top,$(TOP_ECO_BASE),$(TOP_ECO_REPAIR_TNS),$(TOP_ECO_REROUTE_ALL))
 
 # lane clock arrivals, late revision by timing ECO, and hand-off views of both revisions
 include mk/lane_tree.mk

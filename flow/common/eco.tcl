@@ -252,9 +252,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # detailed route
 # The router can stop on a pin without access point (DRT-1231) of a flop that the round did not touch.
 # The nets on the pins that it names lose their wires and the route is run again, up to
-# ECO_ACCESS_RETRIES times. Routing every net again from its guides is the last resort: on the lane it
-# took 85 minutes at four threads and left 141 violations (runs/2026-12-24-closure-rounds.rst), so
-# ECO_REROUTE_ALL = 1 starts with it only when asked.
+# ECO_ACCESS_RETRIES times. Routing every net again from its guides (ECO_REROUTE_ALL = 1) is what the
+# top uses: with only the changed nets routed again, run 18's round stayed near 13,700 violations for 60
+# iterations. On the lane it took 85 minutes at four threads and left 141 violations
+# (runs/2026-12-24-closure-rounds.rst), so the lane's round starts without it.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {$::env(ECO_REROUTE_ALL)} {
   remove_signal_wires $block
@@ -293,6 +294,9 @@ for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
     }
   }
   puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $released nets released"
+  if {$released == 0} {
+    error "eco: detailed route stopped on pins whose nets hold no wires, so a new attempt would repeat it"
+  }
 }
 if {!$routed} {
   remove_signal_wires $block
