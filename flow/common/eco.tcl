@@ -256,6 +256,22 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # top uses: with only the changed nets routed again, run 18's round stayed near 13,700 violations for 60
 # iterations. On the lane it took 85 minutes at four threads and left 141 violations
 # (runs/2026-12-24-closure-rounds.rst), so the lane's round starts without it.
+# The clock was frozen for the repairs only, and the marks come off before the route. Of the 13,672
+# violations that run 18's round left with only its changed nets routed again, 1,316 were against clock
+# nets, which were dont_touch in that route; whether the router holds such nets was not traced.
+set untouched 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr untouched
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+puts "eco: dont_touch taken off $untouched nets before the route"
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {$::env(ECO_REROUTE_ALL)} {
   remove_signal_wires $block
