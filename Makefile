@@ -1,10 +1,13 @@
 PROJECT_DIR := $(CURDIR)
 NUM_CORES ?= 8
 # Each level's database of record. The ECO rounds (make lane-eco, top-eco) write theirs under
-# build/LEVEL_eco. The lane's record is the flow's final database, which signs off without its round; the
-# top's is its ECO round's (runs/2026-12-25-top-run21.rst).
+# build/LEVEL_eco. The lane signs off without its round. The top's round on run 18 routed with one
+# violation but read -818.8 ps, against the base's -160.6 ps: after its repair the global route
+# overflowed around the scale merge's capture registers, and nets there took detours
+# (runs/2026-12-25-top-run21.rst). So the records are the flow's final databases, and make signoff
+# leaves the rounds out.
 LANE_RECORD = build/lane/results/6_final
-TOP_RECORD = build/top_eco/results/6_final
+TOP_RECORD = build/top/results/6_final
 # A trial runs in build/LEVEL$(TRIAL), from results copied there (make top-do-3_3_place_gp TRIAL=_b).
 TRIAL ?=
 
@@ -253,7 +256,7 @@ ci:
 # whole sign-off, outside CI: both levels to GDS, the command at each level, then the project's own checks
 # Every step runs even after a failure, so that one run lists every miss.
 # The revision's ECO reads the base's sign-off parasitics, so it follows the base's sign-off run.
-SIGNOFF_BUILD = lane-final lane-final-views top-final top-eco
+SIGNOFF_BUILD = lane-final lane-final-views top-final
 SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck \
 	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan \
 	top-rev signoff-rev handoff

@@ -5,7 +5,7 @@ patience = 4
 # the top's synthesis and its database of record (make signoff-top names the record's folder)
 [vars]
 synthesis = "build/top/results"
-top = "build/top_eco/results"
+top = "build/top/results"
 
 [files]
 synth = "$synthesis/1_2_yosys.v"

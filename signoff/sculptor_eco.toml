@@ -7,7 +7,7 @@ patience = 4
 # folder can be pointed elsewhere: signoff run ... -D base=DIR -D lane=DIR.
 [vars]
 synthesis = "build/top/results"
-base = "build/top_eco/results"
+base = "build/top/results"
 revision = "build/top_rev/results"
 lane = "build/lane/results"
 views = "build/lane/views"
