@@ -363,14 +363,14 @@ the fix.
      - 2026-12-25-top-run18
    * - top run 21, control registers beside their far loads
      - 47e89aa
-     - global route
-     - -28.8 after placement, -7.3 after the tree's repair (1 endpoint), -189.0 at global route, -131.5 after setup repair, -124.2 after the hold cells
-     - -1,089 after placement, -40,529 at global route, -3,254 after setup repair, -14,588 after the hold cells
-     - +15 after the tree's repair, -39.0 at global route, -26.0 after the hold cells
-     - not measured
-     - not run
-     - not measured
-     - 2026-12-25-top-run18
+     - GDS
+     - -28.8 after placement, -7.3 after the tree's repair (1 endpoint), -189.0 at global route, -131.5 after setup repair, -124.2 after the hold cells, -155.6 routed (sign-off)
+     - -1,089 after placement, -40,529 at global route, -3,254 after setup repair, -14,588 after the hold cells, -31,700 routed (sign-off, 814 endpoints)
+     - +15 after the tree's repair, -39.0 at global route, -26.0 after the hold cells, -30.2 routed at FF and -91.0 at SS (sign-off)
+     - 10 at global route after the hold cells, cleared by the detailed router
+     - 2 (M5 shorts at lanes 0 and 1's north edges)
+     - 10,668 (sign-off)
+     - 2026-12-25-top-run18, 2026-12-25-top-run21
    * - ECO round on top run 18
      - 11b0b1a
      - detailed route (stopped unfinished)
@@ -381,6 +381,36 @@ the fix.
      - 15,725 at 90% of the route's first pass
      - 631 cells added, 638 resized
      - 2026-12-25-top-run18
+   * - ECO round on top run 21, clock clone removed
+     - 0b89f4c
+     - detailed route (stopped for the round on run 18)
+     - -155.5 before, -51.0 after repair (flow's parasitics, before its route)
+     - -31,586 before, -1,564 after repair
+     - -91.0 at SS and -31.1 at FF before, +15.4 at SS and -6.8 at FF after repair
+     - n/a
+     - not measured
+     - 1,000 cells added, 974 resized
+     - 2026-12-25-top-run21
+   * - ECO round on top run 18, changed nets routed again
+     - 0b89f4c
+     - detailed route, 64 iterations (stopped before its report)
+     - -160.6 before, -15.1 after repair, -844.7 after its route
+     - -18,352 before, -38.6 after repair
+     - -39.3 at FF before, +15.0 after repair
+     - 333 gcells after repair (267 at the scale merge)
+     - 13,672 after the 64th iteration
+     - 624 cells added, 629 resized
+     - 2026-12-25-top-run21
+   * - ECO round on top run 18, every net routed again
+     - 0c3465e
+     - GDS (not the record)
+     - -160.6 before, -15.1 after repair, -818.8 routed (flat, SS)
+     - -408,182 routed (flat, 2,430 endpoints)
+     - +5.5 at SS and -2.0 at FF routed (flat)
+     - as the row above
+     - 1 (run 18's M5 short at lane 1)
+     - 624 cells added, 629 resized
+     - 2026-12-25-top-run21
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

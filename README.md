@@ -23,15 +23,21 @@ run through the whole sign-off: 22 checks pass (among them LVS, DRC,
 equivalence, gate-level runs and the grid), and it reads setup -160.6 ps at
 SS, hold -39.3 ps at FF, port skew 75.9 ps, 49 slew misses, IR drop 3.36%
 and two M5 shorts at lane edges. Its flat clock skew is 365.5 ps (195.5 ps
-without the reset synchronizer that a cloned clock buffer drives). The
-scripted ECO round on run 18 repaired its timing to -14.2 ps setup and
-+15.0 ps hold on sign-off's parasitics, but its detailed route did not
-finish this stop. Later runs moved the two configuration registers whose
-wires carried most of the setup TNS beside the distributor and added
-repair on the legal placement: run 20 (6082b86) placed at -12.3 ps and
-read -18.6 ps after the tree, and run 21 (47e89aa) was in its global route
-at this stop. The late revision's scripts exist and have run up to the
-detailed route on a copy of run 12 only. The open items, with their
+without the reset synchronizer that a cloned clock buffer drives). Top run
+21 (47e89aa, record 2026-12-25-top-run21), with the control registers
+beside their far loads, was routed and run through the whole sign-off too:
+24 checks pass, and it reads setup -155.6 ps, hold -91.0 ps at SS (the same
+clone of a clock buffer, on the reset synchronizer) and port skew 118.5 ps,
+so it is no better than run 18. The scripted ECO round, which now also
+returns cloned clock buffers' loads and routes the base's violating nets
+again, repaired run 18 to -15.1 ps setup and +15.0 ps hold on the base's
+wires. Routed again from its guides it ended on one violation, but it reads
+-818.8 ps in flat timing, since its global route after the repair
+overflowed at the scale merge and the nets there took detours; it is not
+the record. The scale merge's capture-to-`scale_data` path is the worst
+path of routed runs 18 and 21, and is the reason for an RTL change in the merge,
+which has not been made. The late revision's scripts exist and have run up
+to the detailed route on a copy of run 12 only. The open items, with their
 figures, are listed in `signoff/pending`.
 
 ## Targets and measured figures
@@ -46,7 +52,7 @@ figures, are listed in `signoff/pending`.
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 18 | top sign-off, run 18, 132a39d |
 | Top global route | no overflow | run 18: 9 before repair (M4, M5); the detailed router ended on 2 M5 shorts at the lanes' north edges | top run 18, 132a39d |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); the ECO round on it: -14.2 ps and +15.0 ps before its route, which did not finish | top sign-off, run 18, 132a39d; ECO round, 11b0b1a |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing) | top sign-off, run 18, 132a39d; top sign-off, run 21, 47e89aa; ECO round, 0c3465e |
 | Top LVS | no short, no open | run 18: LVS passes; the routing check lists the 2 M5 shorts above | top sign-off, run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
@@ -58,11 +64,11 @@ figures, are listed in `signoff/pending`.
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 45,526 | top sign-off, run 18, 132a39d |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
-| Clock insertion / skew | 595 ps / 100 ps flat | routed run 18: 562.3 ps insertion, 365.5 ps skew (195.5 ps without the core reset synchronizer, which a cloned clock buffer drives at 196.8 ps); run 15: 492.7 and 117.7 ps | `make check-clock-flat`, run 18, 132a39d; run 15, 4c63c07 |
+| Clock insertion / skew | 595 ps / 100 ps flat | routed run 18: 562.3 ps insertion, 365.5 ps skew (195.5 ps without the core reset synchronizer, which a cloned clock buffer drives at 196.8 ps); run 21: 604.0 and 400.1 ps; the ECO round on run 18, with the clone removed: 566.5 and 205.2 ps (lanes 39.2 ps each); run 15: 492.7 and 117.7 ps | `make check-clock-flat`, run 18, 132a39d; run 21, 47e89aa; ECO round, 0c3465e; run 15, 4c63c07 |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.36% (23.5 mV at lane 1); 3.75% in sum | lane sign-off e852765; top sign-off, run 18, 132a39d |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of e6d0847, lane sign-off e852765 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 27 of 30 (90.0%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants with the stricter bank model, 4ca5b1a (record 2026-12-25-top-run16); lane sign-off e852765 |
-| Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 18 with four lanes: func SS setup -270.6 ps (971 endpoints, scale merge to lane 0's column scales), func hold -25.5 ps (SS) and -39.3 ps (FF); shift mode passes (hold +30.9 ps SS, +0.1 ps FF) | `make check-flat-timing`, run 18, 132a39d |
+| Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 18 with four lanes: func SS setup -270.6 ps (971 endpoints, scale merge to lane 0's column scales), func hold -25.5 ps (SS) and -39.3 ps (FF); shift mode passes (hold +30.9 ps SS, +0.1 ps FF); run 21: func SS setup -228.9 ps, hold -91.0 ps (SS) and -44.0 ps (FF), shift hold -35.1 ps (SS) | `make check-flat-timing`, run 18, 132a39d; run 21, 47e89aa |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
 Figures at placement use ideal clocks and placement parasitics, and the SRAMs
@@ -89,7 +95,8 @@ base.
 
 Open: the top's setup, hold, port skew, clock slew and slew (run 18's
 sign-off), its flat skew, its IR drop, two M5 shorts at the lanes' north
-edges, its flat timing, the ECO round's routed database, six surviving
+edges, its flat timing, an ECO round that improves on its base, the RTL
+change that the scale merge's path calls for, six surviving
 mutants (argued equivalent or unreachable in the review table), the late
 revision's database, sign-off and views, which wait for a closed base, and
 a clean `make signoff` run, which has not been made.
