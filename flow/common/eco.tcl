@@ -46,8 +46,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 # The level's own global-route settings (at the top, a 10% margin on M6 and M7 in place of the platform's
-# 25%), so that the round's global route sees the capacity that the flow's had. Run 18's round, on the
-# platform's margins alone, overflowed 267 gcells at the scale merge after its repair.
+# 25%), so that the round's global route sees the capacity that the flow's had. They did not change the
+# overflow that run 18's round left after its repair (333 gcells either way, 267 at the scale merge).
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
 
