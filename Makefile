@@ -398,6 +398,8 @@ ECO_ACCESS_RETRIES ?= 3
 ECO_SCAN_HOLD_PASSES ?= 3
 ECO_SCAN_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 ECO_HOLD_ITERATIONS ?= 500
+# 1 ends the round after its global route, with the database written, for judging it there
+ECO_STOP_AFTER_GLOBAL_ROUTE ?= 0
 
 eco_dirs = WORK_HOME=$(PROJECT_DIR)/build/$(1)_eco \
 	RESULTS_DIR=$(PROJECT_DIR)/build/$(1)_eco/results \
@@ -411,9 +413,9 @@ define eco_round
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(3) ECO_REROUTE_ALL=$(4) \
 		ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) ECO_SCAN_HOLD_PASSES=$(ECO_SCAN_HOLD_PASSES) ECO_SCAN_HOLD_CELL=$(ECO_SCAN_HOLD_CELL) \
-		ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_BASE_DRC=$(abspath $(dir $(2))../reports/5_route_drc.rpt)
-	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds
-	cp build/$(1)_eco/results/6_1_fill.sdc build/$(1)_eco/results/6_final.sdc
+		ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) ECO_STOP_AFTER_GLOBAL_ROUTE=$(ECO_STOP_AFTER_GLOBAL_ROUTE) ECO_BASE_DRC=$(abspath $(dir $(2))../reports/5_route_drc.rpt)
+	$(if $(filter 1,$(ECO_STOP_AFTER_GLOBAL_ROUTE)),,$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds)
+	$(if $(filter 1,$(ECO_STOP_AFTER_GLOBAL_ROUTE)),,cp build/$(1)_eco/results/6_1_fill.sdc build/$(1)_eco/results/6_final.sdc)
 endef
 
 .PHONY: lane-eco top-eco

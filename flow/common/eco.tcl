@@ -173,6 +173,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+write_db $::env(RESULTS_DIR)/eco_repaired.odb
 
 # nets to route again
 set cells_after [cell_snapshot $block]
@@ -252,6 +253,20 @@ foreach name [lsort -unique $drc_nets] {
 puts "eco: [llength [lsort -unique $drc_nets]] nets with violations in the base's route, $released wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental route gives the changed nets only what the kept nets leave: on run 18's round it
+# overflowed 267 gcells at the scale merge, and the nets there took detours of up to 24 times their wire
+# (runs/2026-12-25-top-run21.rst). When every net is routed again, every net is globally routed again
+# too, from no wires, as the flow's global route does.
+if {$::env(ECO_REROUTE_ALL)} {
+  remove_signal_wires $block
+  global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+}
+if {$::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
+  write_db $::env(RESULTS_DIR)/eco_global_route.odb
+  puts "eco: stopped after the global route, as asked"
+  exit
+}
 
 # detailed route
 # The router can stop on a pin without access point (DRT-1231) of a flop that the round did not touch.
@@ -277,9 +292,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: dont_touch taken off $untouched nets before the route"
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {$::env(ECO_REROUTE_ALL)} {
-  remove_signal_wires $block
-}
 set routed 0
 for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
   utl::teeStringBegin
