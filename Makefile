@@ -3,9 +3,9 @@ NUM_CORES ?= 8
 # Each level's database of record. The ECO rounds (make lane-eco, top-eco) write theirs under
 # build/LEVEL_eco. The lane signs off without its round. The top's round on run 18 routed with one
 # violation but read -818.8 ps, against the base's -160.6 ps: after its repair the global route
-# overflowed around the scale merge's capture registers, and nets there took detours
-# (runs/2026-12-25-top-run21.rst). So the records are the flow's final databases, and make signoff
-# leaves the rounds out.
+# overflowed around the scale merge's capture registers, and nets there took detours. Globally routed
+# again from no wires it read -272.5 ps (runs/2026-12-25-top-run21.rst). So the records are the flow's
+# final databases, and make signoff leaves the rounds out.
 LANE_RECORD = build/lane/results/6_final
 TOP_RECORD = build/top/results/6_final
 # A trial runs in build/LEVEL$(TRIAL), from results copied there (make top-do-3_3_place_gp TRIAL=_b).

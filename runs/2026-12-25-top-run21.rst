@@ -270,6 +270,37 @@ flow's global route sets (``flow/top/pre_global_route.tcl``); whether that
 adds to the overflow was not tried. The round's database is not the
 record, and ``make signoff`` leaves the round out (8f21764).
 
+ECO round on run 18, globally routed again from no wires
+--------------------------------------------------------
+
+Two tries on the overflow above. With the flow's own global-route settings
+in the round (3249c21; 10% on M6 and M7), the incremental route after the
+repair again reported 333 overflowing gcells, 267 at the scale merge, so
+the margins are not the cause, and that round was stopped there. With every
+net's wires removed after the repair and a full global route of every net
+(16b356c, ``-allow_congestion -congestion_iterations 10``), the global
+route ended on 11 overflowing gcells (1,476,483 um), against 333. The
+detailed route took 42 minutes at 14 threads (27,894 violations after the
+first pass, 182 after the sixth) and ended on one violation. On its own
+extraction the round read:
+
+.. code-block:: text
+
+   eco repaired, slow: setup WNS -15.1 ps TNS -38.6 ps, hold WNS 17.3 ps TNS 0.0 ps
+   eco after, slow: setup WNS -272.5 ps TNS -17925.4 ps, hold WNS -5.4 ps TNS -5.4 ps
+   eco after, fast: setup WNS 68.2 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -9.3 ps
+
+The worst endpoints moved from the merge to ``u_distributor.event_format``
+(-272.5 ps) and ``u_feed.tile_out`` (-220.3 ps), then the scale gate's
+clones' enables (-130 ps). Routing every net again gives every net new
+wires, and the repair, made on the base's wires, does not hold on them: the
+setup TNS (-17,925 ps) is the base's (-18,352 ps) again. The round was
+stopped before its report; there is no sign-off run of it. A round that
+keeps the base's wires and routes only what it changed, without the
+overflow of the incremental global route, has not been found: the router
+held 13,672 violations with the kept wires, and the incremental global
+route gave the changed nets detours.
+
 What this says about the merge path
 -----------------------------------
 

@@ -411,6 +411,16 @@ the fix.
      - 1 (run 18's M5 short at lane 1)
      - 624 cells added, 629 resized
      - 2026-12-25-top-run21
+   * - ECO round on top run 18, every net globally routed again
+     - 16b356c
+     - detailed route (stopped before its report)
+     - -160.6 before, -15.1 after repair, -272.5 routed (its own extraction)
+     - -17,925 routed
+     - +17.3 at SS after repair, -2.9 at FF routed
+     - 11 at its full global route
+     - 1
+     - 624 cells added, 629 resized
+     - 2026-12-25-top-run21
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

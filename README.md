@@ -33,8 +33,10 @@ returns cloned clock buffers' loads and routes the base's violating nets
 again, repaired run 18 to -15.1 ps setup and +15.0 ps hold on the base's
 wires. Routed again from its guides it ended on one violation, but it reads
 -818.8 ps in flat timing, since its global route after the repair
-overflowed at the scale merge and the nets there took detours; it is not
-the record. The scale merge's capture-to-`scale_data` path is the worst
+overflowed at the scale merge and the nets there took detours. Globally
+routed again from no wires (11 overflowing gcells) it ended on one
+violation and read -272.5 ps on its own extraction, since the repair made
+on the base's wires did not hold on new ones. Neither is the record. The scale merge's capture-to-`scale_data` path is the worst
 path of routed runs 18 and 21, and is the reason for an RTL change in the merge,
 which has not been made. The late revision's scripts exist and have run up
 to the detailed route on a copy of run 12 only. The open items, with their
@@ -52,7 +54,7 @@ figures, are listed in `signoff/pending`.
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 18 | top sign-off, run 18, 132a39d |
 | Top global route | no overflow | run 18: 9 before repair (M4, M5); the detailed router ended on 2 M5 shorts at the lanes' north edges | top run 18, 132a39d |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing) | top sign-off, run 18, 132a39d; top sign-off, run 21, 47e89aa; ECO round, 0c3465e |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing), -272.5 ps and -2.9 ps globally routed again (its own extraction) | top sign-off, run 18, 132a39d; top sign-off, run 21, 47e89aa; ECO rounds, 0c3465e and 16b356c |
 | Top LVS | no short, no open | run 18: LVS passes; the routing check lists the 2 M5 shorts above | top sign-off, run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
