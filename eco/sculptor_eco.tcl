@@ -254,10 +254,13 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   set buffer_percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
   # Removed buffers would count against the frozen placement, so none is taken out. Setup is repaired in
   # two rounds: the moved pins' nets are estimated again only once the first round has begun.
+  # A stop inside setup repair (an error on a held cell) leaves what the round did by then, as for hold.
   foreach round {1 2} {
     set cut [cut_outside_ports max $::env(ECO_SETUP_MARGIN)]
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
-      -max_buffer_percent $buffer_percent
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+        -max_buffer_percent $buffer_percent} message]} {
+      puts "eco: setup repair round $round stopped: $message"
+    }
     restore_cut -setup $cut
   }
 
@@ -349,7 +352,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $guided nets to route"
 set_thread_count $::env(ECO_ROUTE_THREADS)
-detailed_route {*}$route_args
+source $::env(PROJECT_DIR)/flow/common/route_retries.tcl
+take_off_dont_touch $block eco
+if {![route_with_access_retries $block $route_args $::env(ECO_ACCESS_RETRIES) eco]} {
+  error "eco: the detailed route stopped on pins without access $::env(ECO_ACCESS_RETRIES) times, no revision written"
+}
 puts "eco: [drt::detailed_route_num_drvs] routing violations left"
 
 # fill and supplies

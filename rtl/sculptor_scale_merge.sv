@@ -28,6 +28,7 @@ module sculptor_scale_merge
   logic [32*SCALE_BITS-1:0] pmax_captured [LANES];
   logic [8*SCALE_BITS-1:0]  rs_captured [LANES];
   logic [LANES-1:0]         pmax_seen_q;
+  logic [LANES-1:0]         pmax_seen_next;
   logic [LANES-1:0]         rs_seen_q;
   logic                     pmax_done;
   logic                     rs_done;
@@ -66,12 +67,14 @@ module sculptor_scale_merge
     assign pmax_captured[j] = pmax_lane_q;
     assign rs_captured[j] = rs_lane_q;
 
+    assign pmax_seen_next[j] = pmax_valid[j] | (pmax_seen_q[j] & ~pmax_done);
+
     always_ff @(posedge clk) begin
       if (!logic_rst_n) begin
         pmax_seen_q[j] <= 1'b0;
         rs_seen_q[j] <= 1'b0;
       end else begin
-        pmax_seen_q[j] <= pmax_valid[j] | (pmax_seen_q[j] & ~pmax_done);
+        pmax_seen_q[j] <= pmax_seen_next[j];
         rs_seen_q[j] <= rs_valid[j] | (rs_seen_q[j] & ~rs_done);
       end
     end
@@ -86,42 +89,76 @@ module sculptor_scale_merge
   end
 
   // four-way column maximum
+  // All six pairs are compared at once and the winner is selected one-hot, so that the maximum takes one
+  // comparator and one select between the capture registers and scale_data. A lane wins when it is
+  // above every lower-numbered lane and not below any higher-numbered one, so that exactly one wins.
   logic [32*SCALE_BITS-1:0] column_max;
 
   for (genvar c = 0; c < 32; c++) begin : g_column
-    logic [SCALE_BITS-1:0] lane0;
-    logic [SCALE_BITS-1:0] lane1;
-    logic [SCALE_BITS-1:0] lane2;
-    logic [SCALE_BITS-1:0] lane3;
-    logic [SCALE_BITS-1:0] low_pair;
-    logic [SCALE_BITS-1:0] high_pair;
+    logic [SCALE_BITS-1:0] lane_value [LANES];
+    logic                  ge01;
+    logic                  ge02;
+    logic                  ge03;
+    logic                  ge12;
+    logic                  ge13;
+    logic                  ge23;
+    logic [LANES-1:0]      win;
 
-    assign lane0 = pmax_captured[0][SCALE_BITS*c +: SCALE_BITS];
-    assign lane1 = pmax_captured[1][SCALE_BITS*c +: SCALE_BITS];
-    assign lane2 = pmax_captured[2][SCALE_BITS*c +: SCALE_BITS];
-    assign lane3 = pmax_captured[3][SCALE_BITS*c +: SCALE_BITS];
-    assign low_pair = (lane0 > lane1) ? lane0 : lane1;
-    assign high_pair = (lane2 > lane3) ? lane2 : lane3;
-    assign column_max[SCALE_BITS*c +: SCALE_BITS] = (low_pair > high_pair) ? low_pair : high_pair;
+    for (genvar j = 0; j < LANES; j++) begin : g_value
+      assign lane_value[j] = pmax_captured[j][SCALE_BITS*c +: SCALE_BITS];
+    end
+
+    assign ge01 = lane_value[0] >= lane_value[1];
+    assign ge02 = lane_value[0] >= lane_value[2];
+    assign ge03 = lane_value[0] >= lane_value[3];
+    assign ge12 = lane_value[1] >= lane_value[2];
+    assign ge13 = lane_value[1] >= lane_value[3];
+    assign ge23 = lane_value[2] >= lane_value[3];
+
+    assign win[0] = ge01 & ge02 & ge03;
+    assign win[1] = ~ge01 & ge12 & ge13;
+    assign win[2] = ~ge02 & ~ge12 & ge23;
+    assign win[3] = ~ge03 & ~ge13 & ~ge23;
+
+    assign column_max[SCALE_BITS*c +: SCALE_BITS] =
+        ({SCALE_BITS{win[0]}} & lane_value[0]) | ({SCALE_BITS{win[1]}} & lane_value[1]) |
+        ({SCALE_BITS{win[2]}} & lane_value[2]) | ({SCALE_BITS{win[3]}} & lane_value[3]);
   end
 
   // column scales to the lanes
   // every tile advances the slot so that it stays equal to the tile number
   // modulo four, and only B tiles drive scale_valid
-  logic [1:0] pmax_slot_q;
-  logic       column_tile;
+  // The scale gate's enable comes from two registers. pmax_done_q holds the next value of pmax_done,
+  // and slot_b_q reads the kind of the slot that the next cycle merges one cycle early: a slot's kind is
+  // written when the distributor reserves it, before the tile's first beat, and stays until its release
+  // after the merge, so the early read gives the same kind (asserted below).
+  logic [1:0]       pmax_slot_q;
+  logic [1:0]       pmax_slot_next;
+  logic             pmax_done_q;
+  logic             slot_b_q;
+  logic             column_tile;
 
-  assign column_tile = pmax_done & (slot_kind[pmax_slot_q] == KIND_B);
+  assign pmax_slot_next = pmax_done ? pmax_slot_q + 2'd1 : pmax_slot_q;
+  assign column_tile = pmax_done_q & slot_b_q;
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       pmax_slot_q <= '0;
+      pmax_done_q <= 1'b0;
+      slot_b_q <= 1'b0;
       scale_valid <= 1'b0;
     end else begin
       scale_valid <= column_tile;
-      if (pmax_done) begin
-        pmax_slot_q <= pmax_slot_q + 2'd1;
-      end
+      pmax_slot_q <= pmax_slot_next;
+      pmax_done_q <= &pmax_seen_next;
+      slot_b_q <= slot_kind[pmax_slot_next] == KIND_B;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_rst_n) begin
+      assert (pmax_done_q == pmax_done);
+      assert (!pmax_done || slot_b_q == (slot_kind[pmax_slot_q] == KIND_B));
     end
   end
 

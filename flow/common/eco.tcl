@@ -269,72 +269,18 @@ if {$::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
 }
 
 # detailed route
-# The router can stop on a pin without access point (DRT-1231) of a flop that the round did not touch.
-# The nets on the pins that it names lose their wires and the route is run again, up to
-# ECO_ACCESS_RETRIES times. Routing every net again from its guides (ECO_REROUTE_ALL = 1) is what the
-# top uses: with only the changed nets routed again, run 18's round stayed near 13,700 violations for 60
-# iterations. On the lane it took 85 minutes at four threads and left 141 violations
-# (runs/2026-12-24-closure-rounds.rst), so the lane's round starts without it.
-# The clock was frozen for the repairs only, and the marks come off before the route. Of the 13,672
-# violations that run 18's round left with only its changed nets routed again, 1,316 were against clock
-# nets, which were dont_touch in that route; whether the router holds such nets was not traced.
-set untouched 0
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    incr untouched
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-}
-puts "eco: dont_touch taken off $untouched nets before the route"
+# Routing every net again from its guides (ECO_REROUTE_ALL = 1) is what the top uses: with only the
+# changed nets routed again, run 18's round stayed near 13,700 violations for 60 iterations. On the lane
+# it took 85 minutes at four threads and left 141 violations (runs/2026-12-24-closure-rounds.rst), so
+# the lane's round starts without it. When the retries on pins without access run out, every signal net
+# is routed again from its guides.
+source $::env(PROJECT_DIR)/flow/common/route_retries.tcl
+take_off_dont_touch $block eco
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-set routed 0
-for {set attempt 0} {$attempt <= $::env(ECO_ACCESS_RETRIES)} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    set routed 1
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $route_log] || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  set released 0
-  # The router prints the names as the database holds them, with escaped brackets.
-  foreach {match pin_name} $pins {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin_name, which is not in the design"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
-  }
-  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $released nets released"
-  if {$released == 0} {
-    error "eco: detailed route stopped on pins whose nets hold no wires, so a new attempt would repeat it"
-  }
-}
-if {!$routed} {
+if {![route_with_access_retries $block $route_args $::env(ECO_ACCESS_RETRIES) eco]} {
   remove_signal_wires $block
   detailed_route {*}$route_args
 }
-unset route_log
 puts "eco: [drt::detailed_route_num_drvs] routing violations left"
 
 # fill and supplies

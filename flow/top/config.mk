@@ -150,7 +150,11 @@ export CLOCK_BALANCE_ROUNDS = 24
 export CLOCK_DELAY_STEP = 34
 export CLOCK_BALANCE_TOLERANCE = 5
 export CLOCK_LEAF_PERCENTILE = 90
-export CLOCK_LEAF_MAX_STEPS = 2
+# On routed run 21 the leaf delays that this balance chose on placement estimates widened three of the
+# five branches (north gated 138.3 ps against 93.0 ps without them, south-east gated 103.7 against 64.0,
+# south-west gated 51.0 against 44.5), and one of them, 154 ps once routed, set the worst setup path
+# (runs/2026-12-25-top-run21.rst). The leaf balance is off until it can read routed estimates.
+export CLOCK_LEAF_MAX_STEPS = 0
 # A gate drives its cluster without a buffer. Synthesis maps every gate to ICGx1, whose 12 registers
 # came 80 to 150 ps after the free ones of their region (run 15 at the tree stage). ICGx4 has the same
 # clock and enable pin loads as ICGx1 (2.06 and 0.40 fF at SS, RVT) and drives 16 registers within the
