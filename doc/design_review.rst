@@ -9,7 +9,7 @@ from that review. Rows S1 to S4 were found afterwards by reading the corrected
 plan, and nothing was run for them. Row S6 came from a placement run of the
 top and was not reviewed separately. The plan and the interface chapter were
 changed for every row, and the section that now holds each fix is named in
-parentheses. Rows M17 to M109 and L108 are mutants of the sign-off draws (the
+parentheses. Rows M17 to M108 and L108 are mutants of the sign-off draws (the
 top's and the lane's, by draw number) that no run catches. Nothing was changed
 for them, and each row gives the reason from the RTL.
 
@@ -205,10 +205,30 @@ the runs.
      - the bench (16 items) against the model; top placement, record
        2026-12-25-top-run16; reviewed outside the change, no failing case
        (below).
+   * - S8
+     - The cycle from the merge's capture registers to ``scale_data`` held
+       two rounds of compare and select (850 ps of data path at SS, routed
+       run 21), and the scale gate's enable went from ``pmax_seen_q`` and
+       the slot's kind through an AND of four and a select to 32 gate
+       clones. Both were the worst setup paths of routed runs 18 and 21
+       (-160.6 and -155.6 ps), and placement, the tree and sizing did not
+       recover them.
+     - serious
+     - The maximum compares the six lane pairs at once and selects the
+       winner one-hot, the lowest-numbered lane among equal values. The
+       enable is the AND of two registers, the next ``pmax_done`` and the
+       kind of the slot that the next cycle merges, read one cycle early.
+       A slot's kind is written at its reservation, before the tile's first
+       beat, and stays until its release after the merge, so the early read
+       gives the same kind; RTL assertions check both registers against the
+       old terms. The round trip stays at six cycles (plan, Scale round
+       trip).
+     - the bench (16 items) against the model, with the assertions; top
+       run 22; reviewed outside the change, no failing case (below)
    * - M17
      - Mutant 17 of the top's draw. Lane 1's seen bit in the scale merge
        never clears once set (``~pmax_done`` stuck at 0,
-       ``sculptor_scale_merge.sv`` line 74), so after lane 1's first report
+       ``sculptor_scale_merge.sv`` line 70), so after lane 1's first report
        ``pmax_done`` waits only for lanes 0, 2 and 3.
      - none
      - Equivalent at the ports. The distributor deals beats strictly in
@@ -241,15 +261,16 @@ the runs.
        data already held. Argued, not proved.
      - A scratch monitor of the condition stayed silent in 3,981 runs
        (record 2026-12-24-bench-mutants).
-   * - M28, M96
-     - Mutants 28 and 96 of the top's draw. In the bank writer
-       (``sculptor_bank_writer.sv`` lines 81 and 82) mutant 96 never counts
+   * - M28, M95
+     - Mutants 28 and 95 of the top's draw (95 was 96 before the scale
+       merge change of row S8 moved the draw's sites). In the bank writer
+       (``sculptor_bank_writer.sv`` lines 82 and 83) mutant 95 never counts
        lane 1 as a lane on the older tile, and mutant 28 forms ``older_b``
        from lane 3 alone.
      - none
      - Not reachable from the ports. Either fault changes the choice only in
        a cycle in which a newer plane row of the other kind waits beside
-       older-tile plane rows from lane 1 alone (96), or from lanes 0 to 2
+       older-tile plane rows from lane 1 alone (95), or from lanes 0 to 2
        without lane 3 (28, B tile older). Lanes leave every tile in lane
        order, because lane j's rows arrive four beats after lane j-1's and
        the arbitration only ever holds back a newer tile. A lane's first
@@ -263,9 +284,9 @@ the runs.
        scratch runs lane 3 always held an older plane row, 4,714 times
        alone and 227 times with lane 2, and the best case came within one
        cycle of lane 2 alone (record 2026-12-24-bench-mutants).
-   * - M109
-     - Mutant 109 of the top's draw. Lane 0's staging records entry 3 as
-       newer whenever entry 1 is filled (``sculptor_lane_staging.sv`` line
+   * - M108
+     - Mutant 108 of the top's draw (109 before row S8). Lane 0's staging
+       records entry 3 as newer whenever entry 1 is filled (``sculptor_lane_staging.sv`` line
        136), so entries 1 and 3 could both be chosen for one SRAM.
      - none
      - Not reachable from the ports. Entries empty in the order they were
@@ -346,3 +367,51 @@ reset with an ideal clock gate. Each of these failed on a copy whose push
 landed at the count instead of the count less the pop. Not checked: hold on
 the new entry-to-entry paths between gate clones (a static timing check),
 scan shift through the FIFOs, and the feed's FIFO, which keeps the ring form.
+
+Row S8 was reviewed the same way by a reviewer outside the change, with the
+requirements, the plan and the RTL of the scale merge, the scale queue and the
+distributor. No fault with a failing case was found in the top. The
+reviewer's own checks, not kept in the repository, were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Result
+     - Failed on
+   * - Yosys miter and SAT proof of the new column maximum against the old
+       one and against a plain maximum, all inputs
+     - proved
+     - ``>=`` turned into ``>`` in three pairs, a winner term flipped
+   * - Yosys induction of the old scale gate enable against the new one from
+       reset, reset and ``scan_en`` free, a slot's kind held over the cycle
+       before its merge assumed
+     - proved
+     - the next ``pmax_done`` replaced by the present one, the slot read
+       at ``pmax_slot_q``
+   * - Old and new merge side by side in Icarus, every output compared each
+       cycle, four seeds of 40,000 cycles with ties, back-to-back merges,
+       reservations in the merge cycle, resets and ``scan_en``
+     - no difference, no assertion fired
+     - each of the faults above
+   * - The top's bench (14 tests) on a scratch copy with the old merge beside
+       the new one
+     - 14 pass, no difference in 918 B merges; a slot's kind was written at
+       least 131 cycles before its merge and reserved again at least 381
+       cycles after
+     - a flipped pair (13 of 14 tests fail), the present ``pmax_done``
+
+The merge alone is not equivalent at its own ports: when a slot's kind changes
+in the cycle before its merge, the new merge gives a different
+``scale_valid`` (the reviewer's stimulus reserved slot 0 again in the cycle
+in which the fourth lane reported). In the top the slot of tile n is reserved
+again only after tiles n+1 to n+3 have passed the ingress, and the RTL
+assertion fires on that stimulus. After a scan load without a reset,
+``pmax_done_q`` can differ from the seen bits, so the scale gate can open in
+the first functional cycle, and functional use starts from reset. Turning
+``>=`` into ``>`` in pairs 0-1, 1-2 or 2-3 is equivalent (a consistent
+tie-break), as with the old pair tree, so such a mutant cannot be caught. Not
+checked by the reviewer: synthesis, timing and netlists of the change, the
+sign-off checks, and the tightest reservation case (queue full and the
+sideband stalled), which rests on the argument above.

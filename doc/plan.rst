@@ -491,7 +491,9 @@ hold them. With 11.88 um channels the die is 296 um tall, and 1.5:1 makes it
 placement the merge's registers and the logic that its capture registers
 drive are moved into a box 100 um wide at the middle of the north strip,
 keeping their order in x and in y, so that the four-way maximum is short and
-the cycle before capture carries the wire from the lanes. A placement region
+the cycle before capture carries the wire from the lanes. The maximum compares
+the six lane pairs at once and selects the winner one-hot, so that the cycle
+after capture holds one comparator and one select. A placement region
 was not used, because the placer kept the distributor's registers out of it
 and they piled against its walls. In the same step every port buffer, and
 every register that drives an output port or takes an input port through

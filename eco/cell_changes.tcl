@@ -1,4 +1,4 @@
-# name -> {master type location orient clock_driver {pin net ...}}
+# name -> {master type location orient clock_driver {pin net ...} {clock pin net ...}}
 # Fill, taps and decaps (spacer and well-tap classes) are left out: they carry no logic.
 proc cell_snapshot {block} {
   set cells [dict create]
@@ -9,6 +9,7 @@ proc cell_snapshot {block} {
       continue
     }
     set pins {}
+    set clock_pins {}
     set clock_driver 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -16,12 +17,15 @@ proc cell_snapshot {block} {
         continue
       }
       lappend pins [[$iterm getMTerm] getName] [$net getName]
-      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-        set clock_driver 1
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_pins [[$iterm getMTerm] getName] [$net getName]
+        if {[$iterm isOutputSignal]} {
+          set clock_driver 1
+        }
       }
     }
     dict set cells [$inst getName] [list [$master getName] $type [$inst getLocation] [$inst getOrient] \
-      $clock_driver $pins]
+      $clock_driver $pins $clock_pins]
   }
   return $cells
 }
@@ -56,17 +60,19 @@ proc clock_nets {block} {
 }
 
 # Returns lists of standard cells (added, removed, resized, moved, and changed for any of these),
-# of clock cells and macros that differ in any way, and of the signal nets on every changed cell.
+# of clock cells and macros that differ in any way, and of the signal nets on every changed cell. A
+# clock gate whose enable or scan input alone is rewired (a repair buffer on its enable net) keeps its
+# clock pins and is not a clock change.
 proc compare_cells {before after} {
   set result [dict create added {} removed {} resized {} moved {} changed {} clock {} macros {} nets {}]
   dict for {name cell} $after {
-    lassign $cell master type location orient clock_driver pins
+    lassign $cell master type location orient clock_driver pins clock_pins
     set kinds {}
     set rewired 0
     if {![dict exists $before $name]} {
       lappend kinds added
     } else {
-      lassign [dict get $before $name] old_master old_type old_location old_orient old_clock old_pins
+      lassign [dict get $before $name] old_master old_type old_location old_orient old_clock old_pins old_clock_pins
       if {$master ne $old_master} {
         lappend kinds resized
       }
@@ -74,6 +80,10 @@ proc compare_cells {before after} {
         lappend kinds moved
       }
       set rewired [expr {$pins ne $old_pins}]
+      if {$rewired && $clock_pins eq $old_clock_pins && $type ne "BLOCK"} {
+        dict lappend result nets {*}[dict values $old_pins]
+        set rewired 0
+      }
       set clock_driver [expr {$clock_driver || $old_clock}]
       if {[llength $kinds] || $rewired} {
         dict lappend result nets {*}[dict values $old_pins]

@@ -157,7 +157,10 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   report_slack base
 
   # frozen clock tree
-  # Every cell with a pin on a clock net is held: buffers, gates, the macros' and the registers' clock pins.
+  # Every cell with a pin on a clock net is held: buffers, the macros' and the registers' clock pins. A
+  # held clock gate stopped setup repair when it buffered the gate's enable net (ODB-0370 on run 18's
+  # revision, in both rounds). The gates are left free, since every ICG master is barred from use, and
+  # the count below fails the round if one is resized or moved.
   set held_cells 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -166,6 +169,9 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
       if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         incr held_cells

@@ -50,6 +50,9 @@ if {$clock_buffer eq "NULL"} {
   puts "eco_changes_bad: no BUFx12 clock buffer found"
   exit 1
 }
+# the flow holds the clock cells and nets dont_touch after the tree
+$clock_buffer setDoNotTouch 0
+$clock_net setDoNotTouch 0
 $clock_buffer swapMaster [find_master BUFx16f_ASAP7_75t_R]
 set planted [odb::dbInst_create $block [find_master BUFx2_ASAP7_75t_R] eco_changes_planted]
 lassign [$clock_buffer getLocation] x y
