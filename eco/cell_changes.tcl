@@ -59,6 +59,21 @@ proc clock_nets {block} {
   return $nets
 }
 
+# nets on the pins whose net differs, before and after
+# A cell that keeps its master and place only needs the nets of its rewired pins routed again; its scan
+# enable and clock nets keep their wires.
+proc rewired_nets {old_pins pins} {
+  set nets {}
+  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+    if {$old_net ne $net} {
+      lappend nets {*}[lsearch -all -inline -not -exact [list $old_net $net] ""]
+    }
+  }
+  return $nets
+}
+
 # Returns lists of standard cells (added, removed, resized, moved, and changed for any of these),
 # of clock cells and macros that differ in any way, and of the signal nets on every changed cell. A
 # clock gate whose enable or scan input alone is rewired (a repair buffer on its enable net) keeps its
@@ -80,14 +95,15 @@ proc compare_cells {before after} {
         lappend kinds moved
       }
       set rewired [expr {$pins ne $old_pins}]
-      if {$rewired && $clock_pins eq $old_clock_pins && $type ne "BLOCK"} {
+      if {[llength $kinds]} {
         dict lappend result nets {*}[dict values $old_pins]
+      } elseif {$rewired} {
+        dict lappend result nets {*}[rewired_nets $old_pins $pins]
+      }
+      if {$rewired && $clock_pins eq $old_clock_pins && $type ne "BLOCK"} {
         set rewired 0
       }
       set clock_driver [expr {$clock_driver || $old_clock}]
-      if {[llength $kinds] || $rewired} {
-        dict lappend result nets {*}[dict values $old_pins]
-      }
     }
     if {![llength $kinds] && !($rewired && $clock_driver)} {
       continue

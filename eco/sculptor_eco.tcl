@@ -331,7 +331,10 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   # The database before detailed routing is kept, so that the route can be run again alone from it
   # (ECO_RESUME_ROUTE = 1).
   write_db $::env(OBJECTS_DIR)/eco_groute.odb
-
+  if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
+    puts "eco: stopped before the detailed route, as asked"
+    exit
+  }
 }
 
 # detailed route of the nets without wires, with the flow's settings

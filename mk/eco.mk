@@ -11,6 +11,8 @@ REV_THREADS ?= 2
 REV_ROUTE_THREADS ?= 2
 # 1 runs the detailed route alone again, from the database that the last round kept before it
 REV_RESUME_ROUTE ?= 0
+# 1 ends the round before its detailed route, with that database kept (a top route needs about 26 GB)
+REV_STOP_BEFORE_ROUTE ?= 0
 REV_BUDGET_PCT = 4
 REV_SETUP_MARGIN ?= 10
 REV_HOLD_MARGIN ?= 10
@@ -46,8 +48,9 @@ top-rev: $(KIT_COPIES)
 		ECO_BUDGET_PCT=$(REV_BUDGET_PCT) ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN) \
 		ECO_REPAIR_SCOPE=$(REV_REPAIR_SCOPE) ECO_PORTS="$(REV_PORTS)" ECO_MOVE_PINS="$(REV_MOVED_PINS)" \
 		ECO_PIN_EDGE=$(REV_PIN_EDGE) ECO_PIN_LAYERS="$(REV_PIN_LAYERS)" ECO_ROUTE_THREADS=$(REV_ROUTE_THREADS) \
-		ECO_RESUME_ROUTE=$(REV_RESUME_ROUTE) ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES)
-	$(top_rev_finish)
+		ECO_RESUME_ROUTE=$(REV_RESUME_ROUTE) ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) \
+		ECO_STOP_BEFORE_ROUTE=$(REV_STOP_BEFORE_ROUTE)
+	$(if $(filter 1,$(REV_STOP_BEFORE_ROUTE)),,$(top_rev_finish))
 
 # odb, DEF, netlist and SPEF from the flow's final report, then the GDS
 define top_rev_finish
