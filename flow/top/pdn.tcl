@@ -25,6 +25,46 @@ for {set band 0} {$band < $band_count} {incr band} {
   lappend band_edges [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]
 }
 
+# M6 over the lanes' north edges inside the bands
+# With no M7 in a band, nets crossing a lane's north edge there jogged along the free M6 tracks just
+# inside the edge and dropped to M4 through the lane's M5 obstruction, which the detailed router only
+# charges for: every M5 short of routed runs 18 and 21 was such a drop. M6 is blocked there from the
+# depth of the lane's north pins up over the first two M6 tracks outside the lane, which those runs
+# never used over a lane, and clears the third by the layer's spacing.
+set m6 [[ord::get_db_tech] findLayer M6]
+set lane_master [[ord::get_db] findMaster $::env(BLOCK_MASTERS)]
+set pin_depth 0
+foreach mterm [$lane_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMax] == [$lane_master getHeight]} {
+        set pin_depth [expr {max($pin_depth, [$box yMax] - [$box yMin])}]
+      }
+    }
+  }
+}
+set edge_margin [expr {[$m6 getPitch] + [$m6 getSpacing] / 2}]
+set edge_blockages 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane_master} {
+    continue
+  }
+  set lane [$inst getBBox]
+  foreach {band_start band_end} $band_edges {
+    set x0 [expr {max([$lane xMin], int($band_start * $dbu))}]
+    set x1 [expr {min([$lane xMax], int($band_end * $dbu))}]
+    if {$x1 <= $x0} {
+      continue
+    }
+    odb::dbObstruction_create $block $m6 $x0 [expr {[$lane yMax] - $pin_depth}] $x1 [expr {[$lane yMax] + $edge_margin}]
+    incr edge_blockages
+  }
+}
+if {$edge_blockages == 0 || $pin_depth == 0} {
+  error "pdn: no M6 blockage over the lanes' north edges ($edge_blockages blockages, pin depth $pin_depth)"
+}
+puts "pdn: $edge_blockages M6 blockages over the lanes' north edges inside the bands, [expr {$pin_depth / double($dbu)}] um deep"
+
 # rails and straps
 # M6 and M7 run over everything and reach the lanes' M5 pins. M5 straps serve the strips' cells. Every
 # free section between the bands gets M7 pairs at the pitch derived in the plan, and the first and last
