@@ -160,8 +160,9 @@ lane-scan-shift-bad:
 	scripts/scan_shift.sh lane --bad truncated
 	scripts/scan_shift.sh lane --bad swap
 	scripts/scan_shift.sh lane --bad break
+TOP_SCAN_OUT ?= build/top/scan_shift
 top-scan-shift:
-	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_LANE_ODB=$(LANE_SCAN_ODB) scripts/scan_shift.sh top
+	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_LANE_ODB=$(LANE_SCAN_ODB) SCAN_OUT=$(TOP_SCAN_OUT) scripts/scan_shift.sh top
 
 .PHONY: routed-pictures top-check-place top-timing top-early top-lane-abstract top-do-grt top-congestion-picture
 top-check-place:
@@ -259,7 +260,7 @@ ci:
 SIGNOFF_BUILD = lane-final lane-final-views top-final
 SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck \
 	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan \
-	top-rev signoff-rev handoff
+	top-rev signoff-rev checks-rev handoff
 .PHONY: signoff signoff-lane signoff-top xcheck $(SIGNOFF_BUILD)
 signoff-lane:
 	signoff run signoff/sculptor_lane.toml --out build/signoff/sculptor_lane -j $(NUM_CORES)
@@ -292,6 +293,8 @@ TOP_ODB ?= $(TOP_FINAL).odb
 CHECKS_DIR = build/checks
 FLAT_JOBS ?= 2
 FLAT_THREADS ?= 2
+# the folder of the top's constraints by mode (eco for the late revision)
+FLAT_SDC_DIR ?= constraints
 
 platform_libs = $(shell $(call orfs,lane) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
@@ -304,7 +307,8 @@ ESTIMATED_PARASITICS ?= 0
 flat_env = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
 	FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) \
 	FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
-	FLAT_ESTIMATED_PARASITICS=$(ESTIMATED_PARASITICS) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS)
+	FLAT_ESTIMATED_PARASITICS=$(ESTIMATED_PARASITICS) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
+	FLAT_SDC_DIR=$(FLAT_SDC_DIR)
 
 .PHONY: check-flat-timing check-clock-flat check-slvt check-m7-tracks checks
 .PHONY: check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-m7-tracks-bad checks-bad check-inputs-placed

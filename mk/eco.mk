@@ -35,7 +35,7 @@ top_rev = $(call orfs,top) $(call rev_dirs,top) \
 	LANE_VIEWS=$(abspath $(LANE_REV_VIEWS)) ADDITIONAL_GDS=$(abspath $(LANE_REV_BASE)).gds
 
 .PHONY: eco-sdc top-rev top-rev-finish lane-rev signoff-rev signoff-lane-rev signoff-top-rev
-.PHONY: check-eco-changes check-eco-changes-top check-eco-changes-lane check-eco-changes-bad
+.PHONY: check-eco-changes check-eco-changes-top check-eco-changes-lane check-eco-changes-bad checks-rev
 
 # revision SDC, generated from the base's and committed
 eco-sdc:
@@ -117,3 +117,14 @@ signoff-rev:
 	[ -z "$$failures" ] || echo "signoff-rev: failed steps:$$failures"; \
 	echo "signoff-rev: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# the project's own checks on the top's revision, with its constraints and its four base lanes
+REV_CHECKS_DIR = build/checks_rev
+REV_TOP_FINAL = build/top_rev/results/6_final
+checks-rev:
+	@failed=""; \
+	for check in check-flat-timing check-clock-flat check-m7-tracks top-scan-shift check-eco-changes; do \
+		$(MAKE) --no-print-directory $$check CHECKS_DIR=$(REV_CHECKS_DIR) TOP_FINAL=$(REV_TOP_FINAL) FLAT_SDC_DIR=eco \
+			TOP_SCAN_ODB=$(REV_TOP_FINAL).odb TOP_SCAN_OUT=build/top_rev/scan_shift || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "checks-rev: failed:$$failed"; exit 1; }

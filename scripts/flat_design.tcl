@@ -98,7 +98,7 @@ proc read_flat_design {corner} {
 proc read_flat_constraints {mode written} {
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  read_sdc constraints/sculptor.$mode.sdc
+  read_sdc $::env(FLAT_SDC_DIR)/sculptor.$mode.sdc
   set_propagated_clock [all_clocks]
 
   write_sdc -no_timestamp $written

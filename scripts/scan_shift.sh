@@ -28,7 +28,7 @@ case $level in
   *) echo "usage: scripts/scan_shift.sh lane|top [--bad swap|break|missing|truncated]" >&2; exit 2 ;;
 esac
 
-out=build/$level/scan_shift${bad:+_bad_$bad}
+out=${SCAN_OUT:-build/$level/scan_shift}${bad:+_bad_$bad}
 mkdir -p "$out" || exit 2
 rm -f "$out"/*.vvp "$out"/*.log "$out"/*.v "$out"/*.svh
 log=$out/scan_shift.log
