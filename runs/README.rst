@@ -421,6 +421,36 @@ the fix.
      - 1
      - 624 cells added, 629 resized
      - 2026-12-25-top-run21
+   * - top run 22, scale merge maximum one-hot, leaf balance off
+     - 823dfa1
+     - detailed route, stopped in its 18th iteration
+     - -71.4 at global route after the hold passes (-28.2 after setup repair)
+     - -1,508 at global route
+     - -25.7 at SS, global route
+     - 18 before repair, 34 after the hold passes
+     - 712 after the 16th iteration, 4,384 after the 17th
+     - 47,056 cells at synthesis
+     - 2026-12-25-top-run22
+   * - top run 23, M6 blocked over the lanes' north edges in the bands
+     - db14d50
+     - global route (not routed: 47 ps further from closure than run 22)
+     - -117.8 at global route after the hold passes
+     - -5,646 at global route
+     - -22.2 at SS, global route
+     - 10 before repair, 41 after the hold passes
+     - n/a
+     - 47,056 cells at synthesis
+     - 2026-12-25-top-run22
+   * - late revision on top run 18, ports repaired
+     - 82b3238
+     - global route of the changed nets (detailed route not run)
+     - ports: ing -4.4, feed +12.9, sb +27.9 (base's misses kept, -160.6)
+     - n/a
+     - ports: ing -3.5 at FF
+     - n/a
+     - n/a
+     - 30 cells added (0.05% against 4%)
+     - 2026-12-25-revision-run18
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

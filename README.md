@@ -15,32 +15,31 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 
 The design is **not signed off**, and release 1.0 has not been made. The
 lane partition signs off: `sculptor_lane` gives SIGNOFF PASS (setup
-+6.1 ps, hold +7.3 ps) on the lane of record (record
-2026-12-25-lane-route-margins, e852765), and again on 29 checks at
-b01a3a0. The top does not. Top run 18
-(132a39d, record 2026-12-25-top-run18) is the last top routed to GDS and
-run through the whole sign-off: 22 checks pass (among them LVS, DRC,
-equivalence, gate-level runs and the grid), and it reads setup -160.6 ps at
-SS, hold -39.3 ps at FF, port skew 75.9 ps, 49 slew misses, IR drop 3.36%
-and two M5 shorts at lane edges. Its flat clock skew is 365.5 ps (195.5 ps
-without the reset synchronizer that a cloned clock buffer drives). Top run
-21 (47e89aa, record 2026-12-25-top-run21), with the control registers
-beside their far loads, was routed and run through the whole sign-off too:
-24 checks pass, and it reads setup -155.6 ps, hold -91.0 ps at SS (the same
-clone of a clock buffer, on the reset synchronizer) and port skew 118.5 ps,
-so it is no better than run 18. The scripted ECO round, which now also
-returns cloned clock buffers' loads and routes the base's violating nets
-again, repaired run 18 to -15.1 ps setup and +15.0 ps hold on the base's
-wires. Routed again from its guides it ended on one violation, but it reads
--818.8 ps in flat timing, since its global route after the repair
-overflowed at the scale merge and the nets there took detours. Globally
-routed again from no wires (11 overflowing gcells) it ended on one
-violation and read -272.5 ps on its own extraction, since the repair made
-on the base's wires did not hold on new ones. Neither is the record. The scale merge's capture-to-`scale_data` path is the worst
-path of routed runs 18 and 21, and is the reason for an RTL change in the merge,
-which has not been made. The late revision's scripts exist and have run up
-to the detailed route on a copy of run 12 only. The open items, with their
-figures, are listed in `signoff/pending`.
++6.1 ps, hold +7.3 ps, record 2026-12-25-lane-route-margins, e852765), and
+again on 29 checks at db14d50 on the current RTL, as does the lane's
+revision configuration (`sculptor_lane_eco`, a7d7c79). The top does not.
+Top run 18 (132a39d, record 2026-12-25-top-run18) is the top's database of
+record, routed to GDS and run through the whole sign-off: 22 checks pass
+(among them LVS, DRC, equivalence, gate-level runs and the grid), and it
+reads setup -160.6 ps at SS, hold -39.3 ps at FF, port skew 75.9 ps, 49
+slew misses, IR drop 3.36% and two M5 shorts at lane edges. Run 21 (47e89aa)
+was no better (-155.6 ps, hold -91.0 ps at SS), and the ECO rounds on run 18
+did not improve on it once routed (record 2026-12-25-top-run21).
+
+The worst path of runs 18 and 21, the scale merge's four-way maximum, is
+now one comparator and a one-hot select deep, and the scale gate's enable
+comes from two registers (review row S8, reviewed outside the change). Top
+run 22 (823dfa1), built on it with the tree's leaf balance off, reached its
+global route at -71.4 ps (-28.2 ps before its hold passes), and the merge is
+no longer among its worst paths; its detailed route was stopped in its 18th
+iteration, so its routed figures are not known (record
+2026-12-25-top-run22). The M5 shorts were traced to nets that drop through
+the lanes' M5 obstruction from free M6 tracks inside the reserved bands, and
+the floorplan now blocks M6 there (db14d50, run 23, global route only). The
+late revision's round on run 18 has placed the sideband pins on the east
+edge and repaired the revision's ports with 30 cells (0.05%), up to its
+detailed route (record 2026-12-25-revision-run18). The open items, with
+their figures, are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -53,7 +52,7 @@ figures, are listed in `signoff/pending`.
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS | lane sign-off, e852765 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 18 | top sign-off, run 18, 132a39d |
-| Top global route | no overflow | run 18: 9 before repair (M4, M5); the detailed router ended on 2 M5 shorts at the lanes' north edges | top run 18, 132a39d |
+| Top global route | no overflow | run 18: 9 before repair (M4, M5), and the detailed router ended on 2 M5 shorts at the lanes' north edges; run 22: 18 before repair, 34 after the hold passes; run 23 (M6 blocked at the lane edges): 10 and 41 | top run 18, 132a39d; run 22, 823dfa1; run 23, db14d50 |
 | Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing), -272.5 ps and -2.9 ps globally routed again (its own extraction) | top sign-off, run 18, 132a39d; top sign-off, run 21, 47e89aa; ECO rounds, 0c3465e and 16b356c |
 | Top LVS | no short, no open | run 18: LVS passes; the routing check lists the 2 M5 shorts above | top sign-off, run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
@@ -62,14 +61,14 @@ figures, are listed in `signoff/pending`.
 | Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
 | SLVT cells | at most 35% | 6.8% of all cells (top 9.1%, final netlists) | `make check-slvt`, run 18, 132a39d |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
-| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not built: the ECO round on a copy of run 12 changed 315 of 67,815 cells (0.46%) and stopped in its detailed route at a 12 GB limit | record 2026-12-24-eco-revision, 2fe0e2c |
-| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 45,526 | top sign-off, run 18, 132a39d |
+| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | on run 18, up to its detailed route: 90 `sb_*` pins on the east edge, 30 cells added (0.05% of 65,541), ports after repair ing -4.4 ps, feed +12.9 ps, sb +27.9 ps setup, ing -3.5 ps hold; lane revision SIGNOFF PASS (29 checks) | revision round on run 18, 82b3238 (record 2026-12-25-revision-run18); lane revision sign-off, a7d7c79 |
+| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the RTL of 823dfa1 (45,526 in run 18) | `signoff run --only size`, run 22, 823dfa1; top sign-off, run 18, 132a39d |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 18: 562.3 ps insertion, 365.5 ps skew (195.5 ps without the core reset synchronizer, which a cloned clock buffer drives at 196.8 ps); run 21: 604.0 and 400.1 ps; the ECO round on run 18, with the clone removed: 566.5 and 205.2 ps (lanes 39.2 ps each); run 15: 492.7 and 117.7 ps | `make check-clock-flat`, run 18, 132a39d; run 21, 47e89aa; ECO round, 0c3465e; run 15, 4c63c07 |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.36% (23.5 mV at lane 1); 3.75% in sum | lane sign-off e852765; top sign-off, run 18, 132a39d |
-| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of e6d0847, lane sign-off e852765 |
-| Mutants, top / lane | 85% of 30 and 70% of 20 | top 27 of 30 (90.0%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants with the stricter bank model, 4ca5b1a (record 2026-12-25-top-run16); lane sign-off e852765 |
+| Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of 823dfa1, lane sign-off db14d50 |
+| Mutants, top / lane | 85% of 30 and 70% of 20 | top 28 of 30 (93.3%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of 823dfa1; lane sign-off e852765 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 18 with four lanes: func SS setup -270.6 ps (971 endpoints, scale merge to lane 0's column scales), func hold -25.5 ps (SS) and -39.3 ps (FF); shift mode passes (hold +30.9 ps SS, +0.1 ps FF); run 21: func SS setup -228.9 ps, hold -91.0 ps (SS) and -44.0 ps (FF), shift hold -35.1 ps (SS) | `make check-flat-timing`, run 18, 132a39d; run 21, 47e89aa |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
@@ -79,7 +78,7 @@ run table and the record of each run that decided something.
 
 ## Status
 
-Closed: the specification and review table (rows S5, S6 and S7 reviewed
+Closed: the specification and review table (rows S5 to S8 reviewed
 by a reviewer outside the changes, no failing case), the RTL of both levels
 at full size (`EXTRACT_UNITS` = 2), the reference model and the
 self-checking bench (12 runs), coverage and mutants, constraints for the
@@ -97,11 +96,12 @@ base.
 
 Open: the top's setup, hold, port skew, clock slew and slew (run 18's
 sign-off), its flat skew, its IR drop, two M5 shorts at the lanes' north
-edges, its flat timing, an ECO round that improves on its base, the RTL
-change that the scale merge's path calls for, six surviving
+edges (the M6 blockage that addresses them is not yet routed), its flat
+timing, a routed top on the scale merge change (run 22 stopped in its
+detailed route), an ECO round that improves on its base, the surviving
 mutants (argued equivalent or unreachable in the review table), the late
-revision's database, sign-off and views, which wait for a closed base, and
-a clean `make signoff` run, which has not been made.
+revision's detailed route, sign-off, own checks and views, and a clean
+`make signoff` run, which has not been made.
 
 ## Release
 
@@ -113,11 +113,14 @@ of each level with `make handoff`; the base's were last built from top run 12
 
 ## RTL freeze
 
-The RTL was frozen at commit 8e03e5e and changed once since, for the bank
-writer's FIFOs, which now hold their head in a fixed entry (review row S7).
-The reason is the top's worst setup path, from the FIFOs' read index to
+The RTL was frozen at commit 8e03e5e and changed twice since. The bank
+writer's FIFOs now hold their head in a fixed entry (review row S7), for
+the top's worst setup path from the FIFOs' read index to
 `bank_write_data`, which sizing and placement did not recover in runs 13 to
-16 (record 2026-12-25-top-run16). A later RTL change needs a reason from a
+16 (record 2026-12-25-top-run16). The scale merge's four-way maximum
+selects its winner one-hot, and its scale gate's enable comes from two
+registers (review row S8, 823dfa1), for the worst setup path of routed runs
+18 and 21 (record 2026-12-25-top-run21). A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Tools
