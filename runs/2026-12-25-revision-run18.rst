@@ -1,5 +1,5 @@
-Late revision on top run 18, up to its detailed route
-====================================================
+Late revision on top run 18, routed
+===================================
 
 The revision's round (``make top-rev``, ``eco/sculptor_eco.tcl``) was run
 on routed top run 18, the top's database of record, with sign-off's own
@@ -69,12 +69,62 @@ run 18:
 It reached 377 violations after its first iteration at 26.6 GB and was
 stopped, since the top's own route needed the memory. A cell that keeps
 its master and place now has only the nets of its rewired pins routed
-again, which gives the 31 nets above. The second attempt ends before its
-detailed route (``REV_STOP_BEFORE_ROUTE=1``) with its database kept in
-``build/top_rev/objects/eco_groute.odb``; the route (``REV_RESUME_ROUTE=1``)
-has not run, because it needs about 26 GB and could not share the machine
-with the top's route of run 22. No revision database, netlist or GDS
-exists yet.
+again, which gives the 31 nets above. The second attempt ended before its
+detailed route (``REV_STOP_BEFORE_ROUTE=1``), and the route was run alone
+from its kept database (``REV_RESUME_ROUTE=1``, 12 threads) once the top's
+route of run 22 had been stopped. It had 151 nets to route, with the
+moved pins' nets and the new cells' nets. It stopped on the same two pins
+without access and ran a third time to its 64th iteration, 57 minutes in
+all, held at 230 violations from the 18th iteration and ended on 209:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M7
+   Short               38      1     19      0     43      0      8      1
+   eolKeepOut          27      0     12      0     21      0      0      0
+
+Most lie on the moved pins' nets, 28 on ``sb_data[15]`` alone, and on the
+south-east gated clock branch and fanout trees beside them, along y 3.4 um
+on M4 from x 367 um to the east edge. The 90 pins stand within 8.6 um of
+the east edge's south end, so their nets leave the corner in a bundle
+through wires that the round kept. The router does not rip up kept wires
+that it is not asked to route, so those violations stay. Spreading the
+pins further and routing again the nets that cross the corner are the next
+attempts.
+
+The route also left eight nets without wires: the nets released on the
+two pins without access (``pmax_data[96]``, ``u_feed.read_word_data[511]``,
+two scan-enable fanout nets and four others). The round clears the guides
+of every net that keeps its wires before the route, so that the router
+takes only the changed nets, and a net released after that has no guide
+and is not routed. The free-M7 check fails on it (``8 signal nets are not
+routed``). A released net needs its guide back, or a global route of its
+own, before the next attempt.
+
+On its own extraction the routed revision reads, with the revision's
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - from ``ing_*``
+     - -12.4
+     - +6.4
+   * - from ``feed_*``
+     - -10.2
+     - +36.3
+   * - from ``sb_*``
+     - +11.8
+     - +35.0
+   * - to ``ing_*``, ``feed_*``, ``sb_*``
+     - +222.8, +226.0, +225.2
+     - +75.4, +31.3, +39.2
+   * - whole design
+     - -160.6 (the base's)
+     - -39.3 (the base's)
 
 Checks
 ------
@@ -87,5 +137,11 @@ Checks
 - ``signoff run signoff/sculptor_lane_eco.toml --record``: SIGNOFF PASS on
   29 checks; the lane revision is the base lane (setup +6.1 ps, hold
   +7.3 ps).
-- Not run: the top revision's route, its sign-off, ``make checks-rev`` and
+- ``make check-eco-changes-top`` on the routed revision: PASS (30 cells
+  added, none removed, resized or moved, no clock cell, no clock net
+  rewired, no macro, the 90 ``sb_*`` pins on the east edge, no other pin
+  moved).
+- ``make check-m7-tracks`` on the routed revision: FAIL, eight signal nets
+  not routed (66.9% of the M7 tracks free, none taken in the bands).
+- Not run: the top revision's sign-off, the rest of ``make checks-rev`` and
   its hand-off views.

@@ -443,12 +443,12 @@ the fix.
      - 2026-12-25-top-run22
    * - late revision on top run 18, ports repaired
      - 82b3238
-     - global route of the changed nets (detailed route not run)
-     - ports: ing -4.4, feed +12.9, sb +27.9 (base's misses kept, -160.6)
+     - detailed route, 151 nets (its own extraction)
+     - ports: ing -12.4, feed -10.2, sb +11.8 (base's misses kept, -160.6)
+     - -18,331
+     - ports: +6.4 at FF (base's -39.3 kept)
      - n/a
-     - ports: ing -3.5 at FF
-     - n/a
-     - n/a
+     - 209 (the moved pins' nets at the south-east corner)
      - 30 cells added (0.05% against 4%)
      - 2026-12-25-revision-run18
 
