@@ -143,5 +143,9 @@ Checks
   moved).
 - ``make check-m7-tracks`` on the routed revision: FAIL, eight signal nets
   not routed (66.9% of the M7 tracks free, none taken in the bands).
-- Not run: the top revision's sign-off, the rest of ``make checks-rev`` and
+- ``make check-flat-timing`` on the routed revision with its constraints
+  (``FLAT_SDC_DIR=eco``): FAIL in every mode and corner before any slack is
+  read, since seven drivers of the unrouted nets have no parasitics and one
+  is partly annotated.
+- Not run: the top revision's sign-off, its flat clock and scan shift, and
   its hand-off views.
