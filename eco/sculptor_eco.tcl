@@ -122,6 +122,106 @@ proc restore_cut {check pins} {
   }
 }
 
+# {xmin ymin xmax ymax} in database units around the reached cells and the named pins, grown by margin
+# and kept inside the die
+proc pin_region {reached names margin} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  dict for {name inst} $reached {
+    lappend boxes [$inst getBBox]
+  }
+  foreach name $names {
+    lappend boxes [[$block findBTerm $name] getBBox]
+  }
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+}
+
+# routed signal nets, clock nets aside, with a guide that overlaps the region
+proc nets_crossing {block region} {
+  lassign $region x0 y0 x1 y1
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# guides of the routed nets cleared, so that the router takes only the nets without wires; returns the
+# count of nets left to route
+proc clear_routed_guides {block} {
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  return $guided
+}
+
+# Nets that a route attempt released lost their guides with the routed nets'. Every net's guides are
+# written before they are cleared (ECO_GUIDES), and read back for a release. A global route in the
+# router's session instead took run 18's revision past 23 GB, from the router's 19 GB, and the kernel
+# stopped it. A released net still without a guide stops the round.
+proc guide_released {nets} {
+  set block [ord::get_db_block]
+  read_guides $::env(ECO_GUIDES)
+  puts "eco: [clear_routed_guides $block] nets to route after the release"
+  foreach net $nets {
+    if {[llength [$net getGuides]] == 0} {
+      error "eco: released net [$net getName] has no guide in $::env(ECO_GUIDES)"
+    }
+  }
+}
+
+# The signal nets, clock nets aside, that the router's report names in a violation lose their wires and
+# get their guides back. Returns the released nets.
+proc release_violation_nets {block report} {
+  if {![file exists $report]} {
+    error "eco: no route report $report to release nets from"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set released {}
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: the route report names net $name, which is not in the design"
+    }
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend released $net
+  }
+  return $released
+}
+
 proc is_iterm {term} {
   return [string match *dbITerm* $term]
 }
@@ -210,13 +310,14 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
     }
     set centre [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
-    # three tracks of the coarser layer a pin
+    # ECO_PIN_TRACKS tracks of the coarser layer a pin. At three, run 18's revision stood its 90 pins
+    # within 8.6 um of the corner, and its route left 209 violations where their nets leave it.
     set layers $::env(ECO_PIN_LAYERS)
     set pitch 0.0
     foreach layer_name $layers {
       set pitch [expr {max($pitch, [[[ord::get_db_tech] findLayer $layer_name] getPitch] / $dbu)}]
     }
-    set span [expr {3.0 * $pitch * ceil(double([llength $names]) / [llength $layers])}]
+    set span [expr {$::env(ECO_PIN_TRACKS) * $pitch * ceil(double([llength $names]) / [llength $layers])}]
     set margin 2.0
     set low [expr {max($margin, $centre - $span / 2)}]
     set high [expr {min([$die yMax] / $dbu - $margin, $low + $span)}]
@@ -229,6 +330,21 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+
+    # The router does not rip up wires that it is not asked to route, so the signal nets whose base
+    # guides cross the region between the new pins and the cells that they reach are routed again with
+    # them. The region is the box of those cells and the pins, ECO_RELEASE_MARGIN um wider on each side.
+    # An empty ECO_RELEASE_MARGIN releases none: on run 18 the 3,516 nets of that box held 4,544
+    # violations from the route's 4th iteration on (record 2026-12-26-revision-run18).
+    if {$::env(ECO_RELEASE_MARGIN) ne ""} {
+      set region [pin_region $reached $names [expr {round($::env(ECO_RELEASE_MARGIN) * $dbu)}]]
+      set corner_nets [nets_crossing $block $region]
+      foreach net $corner_nets {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts [format "eco: %d signal nets crossing the pins' region (%.2f %.2f %.2f %.2f um) released" \
+        [llength $corner_nets] {*}[lmap v $region {expr {$v / $dbu}}]]
     }
   }
 
@@ -261,7 +377,7 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   # Removed buffers would count against the frozen placement, so none is taken out. Setup is repaired in
   # two rounds: the moved pins' nets are estimated again only once the first round has begun.
   # A stop inside setup repair (an error on a held cell) leaves what the round did by then, as for hold.
-  foreach round {1 2} {
+  proc repair_setup_round {round buffer_percent} {
     set cut [cut_outside_ports max $::env(ECO_SETUP_MARGIN)]
     if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
         -max_buffer_percent $buffer_percent} message]} {
@@ -269,15 +385,25 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
     }
     restore_cut -setup $cut
   }
+  repair_setup_round 1 $buffer_percent
+  repair_setup_round 2 $buffer_percent
 
-  # Hold repair has stopped on a driver whose loads it had already moved (RSZ-3009). What it did by then
-  # stands, the stop is reported, and the round goes on.
+  # Hold repair has stopped on a driver whose loads it had already moved (RSZ-3009, in its first pass on
+  # run 18's revision). What it did by then stands, the stop is reported, and it is run again, up to
+  # ECO_HOLD_PASSES times in all.
   set cut [cut_outside_ports min $::env(ECO_HOLD_MARGIN)]
-  if {[catch {repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-      -max_buffer_percent $buffer_percent} message]} {
-    puts "eco: hold repair stopped: $message"
+  for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+    if {![catch {repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+        -max_buffer_percent $buffer_percent} message]} {
+      break
+    }
+    puts "eco: hold repair pass $pass stopped: $message"
   }
   restore_cut -hold $cut
+  # Hold repair took run 18's ingress setup from +54 to -4 ps in spite of its setup margin, so setup is
+  # repaired once more after it.
+  report_slack "hold repaired"
+  repair_setup_round 3 $buffer_percent
   report_slack repaired
 
   # legalization of new and resized cells
@@ -351,20 +477,31 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # router has those alone to route. Its first pass still loads every net's wires: at the top it passed
 # 12 GB at one and two threads with every guide kept, and on the lane, with three nets to route, it
 # reached 10.7 GB at a tenth of the pass.
-set guided 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[llength [$net getGuides]]} {
-    incr guided
-  }
-}
-puts "eco: $guided nets to route"
+set ::env(ECO_GUIDES) $::env(OBJECTS_DIR)/eco_all.guide
+write_guides $::env(ECO_GUIDES)
+puts "eco: [clear_routed_guides $block] nets to route"
 set_thread_count $::env(ECO_ROUTE_THREADS)
 source $::env(PROJECT_DIR)/flow/common/route_retries.tcl
 take_off_dont_touch $block eco
-if {![route_with_access_retries $block $route_args $::env(ECO_ACCESS_RETRIES) eco]} {
-  error "eco: the detailed route stopped on pins without access $::env(ECO_ACCESS_RETRIES) times, no revision written"
+# The router does not rip up the wires that it keeps. After each route the nets named in its violations,
+# kept or new, are released and routed again with their guides, up to ECO_VIOLATION_ROUNDS times.
+for {set round 0} {1} {incr round} {
+  if {![route_with_access_retries $block $route_args $::env(ECO_ACCESS_RETRIES) eco guide_released]} {
+    error "eco: the detailed route stopped on pins without access $::env(ECO_ACCESS_RETRIES) times, no revision written"
+  }
+  set left [drt::detailed_route_num_drvs]
+  puts "eco: route round $round left $left routing violations"
+  if {$left == 0 || $round >= $::env(ECO_VIOLATION_ROUNDS)} {
+    break
+  }
+  file copy -force $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(REPORTS_DIR)/eco_route_drc_round$round.rpt
+  set released [release_violation_nets $block $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  if {[llength $released] == 0} {
+    puts "eco: the violations name no signal net to release"
+    break
+  }
+  guide_released $released
+  puts "eco: route round [expr {$round + 1}] on [llength $released] nets released from the violations"
 }
 puts "eco: [drt::detailed_route_num_drvs] routing violations left"
 

@@ -15,13 +15,26 @@ REV_RESUME_ROUTE ?= 0
 REV_STOP_BEFORE_ROUTE ?= 0
 REV_BUDGET_PCT = 4
 REV_SETUP_MARGIN ?= 10
-REV_HOLD_MARGIN ?= 10
+# At SS a hold buffer costs about three times what it gains at FF (46 ps against 13 ps for HB1 on run
+# 18's ingress paths, placement estimate), so hold is repaired to a small margin: at 10 ps two buffers
+# went on each ingress path, and its setup fell from +54 to -4 ps.
+REV_HOLD_MARGIN ?= 3
+REV_HOLD_PASSES ?= 3
 # all: every failing path may be repaired; ports: only paths through the revision's ports
 REV_REPAIR_SCOPE ?= all
 REV_PORTS = ing_* feed_* sb_*
 REV_MOVED_PINS = sb_*
 REV_PIN_EDGE = east
 REV_PIN_LAYERS = M4 M6
+# tracks of the coarser pin layer given to each moved pin
+REV_PIN_TRACKS ?= 8
+# Signal nets whose guides cross the box of the moved pins and the cells that they reach, grown by this
+# many um, are routed again with the pins' nets; empty releases none.
+REV_RELEASE_MARGIN ?=
+# rounds of routing again the nets named in the route's violations
+REV_VIOLATION_ROUNDS ?= 2
+# iterations of each detailed route (empty: the router's own count)
+REV_ROUTE_END_ITER ?= 20
 
 rev_dirs = WORK_HOME=$(PROJECT_DIR)/build/$(1)_rev \
 	RESULTS_DIR=$(PROJECT_DIR)/build/$(1)_rev/results \
@@ -48,6 +61,8 @@ top-rev: $(KIT_COPIES)
 		ECO_BUDGET_PCT=$(REV_BUDGET_PCT) ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN) \
 		ECO_REPAIR_SCOPE=$(REV_REPAIR_SCOPE) ECO_PORTS="$(REV_PORTS)" ECO_MOVE_PINS="$(REV_MOVED_PINS)" \
 		ECO_PIN_EDGE=$(REV_PIN_EDGE) ECO_PIN_LAYERS="$(REV_PIN_LAYERS)" ECO_ROUTE_THREADS=$(REV_ROUTE_THREADS) \
+		ECO_PIN_TRACKS=$(REV_PIN_TRACKS) ECO_RELEASE_MARGIN=$(REV_RELEASE_MARGIN) ECO_HOLD_PASSES=$(REV_HOLD_PASSES) \
+		ECO_VIOLATION_ROUNDS=$(REV_VIOLATION_ROUNDS) $(if $(REV_ROUTE_END_ITER),DETAILED_ROUTE_END_ITERATION=$(REV_ROUTE_END_ITER)) \
 		ECO_RESUME_ROUTE=$(REV_RESUME_ROUTE) ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) \
 		ECO_STOP_BEFORE_ROUTE=$(REV_STOP_BEFORE_ROUTE)
 	$(if $(filter 1,$(REV_STOP_BEFORE_ROUTE)),,$(top_rev_finish))

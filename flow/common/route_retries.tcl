@@ -1,8 +1,10 @@
 # detailed route that survives a pin without access point
 # The router can stop on a pin without access point (DRT-1231) of a flop that the round did not touch.
 # The nets on the pins that it names lose their wires and the route is run again, up to retries times.
-# Returns 1 when a route ran to its end, 0 when the retries ran out.
-proc route_with_access_retries {block route_args retries label} {
+# Returns 1 when a route ran to its end, 0 when the retries ran out. A round that keeps guides only on
+# the nets that it routes names a command in on_release, which is run with the released nets before the
+# next attempt, so that they have guides again.
+proc route_with_access_retries {block route_args retries label {on_release {}}} {
   set routed 0
   for {set attempt 0} {$attempt <= $retries} {incr attempt} {
     utl::teeStringBegin
@@ -17,6 +19,7 @@ proc route_with_access_retries {block route_args retries label} {
       error "$label: detailed route failed: $message"
     }
     set released 0
+    set released_nets {}
     # The router prints the names as the database holds them, with escaped brackets.
     foreach {match pin_name} $pins {
       set split [string last / $pin_name]
@@ -32,6 +35,7 @@ proc route_with_access_retries {block route_args retries label} {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
+          lappend released_nets $net
           incr released
         }
       }
@@ -39,6 +43,9 @@ proc route_with_access_retries {block route_args retries label} {
     puts "$label: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $released nets released"
     if {$released == 0} {
       error "$label: detailed route stopped on pins whose nets hold no wires, so a new attempt would repeat it"
+    }
+    if {$on_release ne {}} {
+      {*}$on_release $released_nets
     }
   }
   return $routed
