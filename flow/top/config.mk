@@ -49,7 +49,10 @@ export SCAN_PORTS_clk = 24 25 26 27 28 29 30
 export SCAN_PORTS_pclk = 31
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/top/macros.tcl
-export MERGE_REGION_WIDTH = 120
+# The merge's box in the north strip (flow/top/post_global_place.tcl). At 120 um, run 22 moved 9,797 cells
+# into it (run 18: 8,815), and its detailed route stalled at 708 violations, all in two spots of the box's
+# lowest 10 um where cells covered 83% and 86% of the area.
+export MERGE_REGION_WIDTH = 160
 export LANE_PIN_BAND = 8
 export MERGE_REGION_CELLS = u_scale_merge.*
 # The row-scale capture takes the lanes' south-edge pins and feeds the scale queue in the south strip, so
