@@ -61,7 +61,7 @@ pin sits on a routing track with at least one free track beside it, as a
 0.3 um long shape at the outline. The tables at the end of this chapter give
 every bus with its edge, layers and the span of its pin centres, read from
 the hand-off abstracts, and the pin counts here are those of the base's
-abstracts from the database of top run 12.
+abstracts from the database of top run 18.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,8 @@ arrival of the clock table at the end of this chapter.
 
 Timing is closed at SS with 5% OCV on cells and nets and 10% on the SRAMs,
 with 27 ps of setup and 8 ps of hold uncertainty. Hold is also checked at FF.
-The base misses both at the top (setup -466.2 ps at SS, hold -143.7 ps at FF,
-top sign-off of run 12, commit 3af72ab).
+The base misses both at the top (setup -160.6 ps at SS, hold -39.3 ps at FF,
+top sign-off of run 18, commit 132a39d).
 
 Clocks and latency
 ------------------
@@ -244,9 +244,11 @@ The block builds its own ``clk`` and ``pclk`` trees. Its constraints put no
 source latency on either clock, so every figure counts from the edge at the
 clock pin. The specification's limits are an insertion delay of 595 ps and a skew of 100 ps from the ``clk``
 pin to every register and macro clock pin, flat through the lanes. The base
-does not meet them. Flat through both levels the routed base has 851.0 ps of
-insertion and 370.4 ps of skew at SS, lanes 0 and 3 about 150 ps after
-lanes 1 and 2 (``make check-clock-flat``, run 12, commit 3af72ab).
+does not meet them. Flat through both levels the routed base has 562.3 ps of
+insertion and 365.5 ps of skew at SS (``make check-clock-flat``, run 18,
+commit 132a39d). The core reset synchronizer's three stages hang at
+196.8 ps on a clock buffer that setup repair cloned; the other registers lie
+between 366.8 and 562.3 ps, 195.5 ps of skew.
 
 The Liberty views carry the insertion as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The clock table of
@@ -255,19 +257,17 @@ same session measured from the clock pin to every register and macro clock
 pin, and the mean arrival at the registers, which is where the port budgets
 count from. All of them come from the extracted wires without an input
 driver, in the sessions that wrote the base's views (``make handoff`` on the
-databases of top run 12 and the rebuilt lane, records
-2026-12-24-top-pin-band and 2026-12-24-lane-rebuild). Sign-off reads a mean
-of 518.5 ps at SS for the top's ``clk`` registers (run 12, commit 3d10cdc)
-against 484.8 ps in the views session, because it drives the clock pin
-through a ``BUFx2``.
+databases of top run 18 and the lane of e852765, record
+2026-12-26-handoff). Sign-off drives the clock pin through a ``BUFx2``, so
+its arrivals are later than these.
 
-Note that the top's model arcs do not match the measured latency. At SS they
-lie inside the measured range. At TT and FF the model's latest rise (284.3
-and 278.2 ps) lies below its earliest rise (299.3 and 245.1 ps) and far below
-the measured latest rise (567.5 and 440.9 ps), as ``write_timing_model`` of
-OpenROAD 26Q2 wrote them. The lane's arcs are ordered as expected. A chip
-flow that takes the insertion from the model should use the measured figures
-of the table for the top instead.
+At every corner the model's arcs of both levels lie inside the measured
+range, earliest below latest (top at SS: 151.0 to 503.0 ps on the rising
+edge against 143.5 to 528.1 ps measured). Each corner's view is written in
+a session of its own, with that corner's libraries alone. The views of run
+12, written by the same script, had the top's latest arc below its earliest
+at TT and FF; those of run 18 do not, and the cause of the difference was
+not traced. The run 12 views are replaced.
 
 The revision keeps the tree, so its latency will differ from the base's only
 by the wires that the ECO routes again.
@@ -348,9 +348,9 @@ longest chain takes 1,974 shift cycles, 19.7 us at 100 MHz. The limit is
 domain (placed-design check, commit 810b663), while the order within a chain
 follows the placement, and each level's chain report is
 ``reports/scan_chains.txt`` in its build folder. The scan shift simulation
-of the routed top with its four lanes (``make top-scan-shift``, run 12,
-commit 3af72ab) shifted through all 32 chains and checked 74,837
-``scan_out`` bits and 51,531 flops without a mismatch. The revision changes
+of the routed top with its four lanes (``make top-scan-shift``, run 18,
+commit 132a39d) shifted through all 32 chains and checked 74,661
+``scan_out`` bits and 51,515 flops without a mismatch. The revision changes
 no flop and no chain.
 
 Power and grid
@@ -394,17 +394,15 @@ limit is 3% of the supply on each rail, counted from the block's M7 pins,
 and is shared between the levels: 1.5% inside the lane and 1.5% in the top.
 Drop in the chip's own grid is outside this budget.
 
-The M7 pairs in every free section are the grid of ``flow/top/pdn.tcl`` as
-it stands (commit 0e3bd0b). No routed database has been built with it yet. Worked from the
-script for the 444.312 um die, it places six pairs at 9.408 um in each of
-the five sections between bands and three at 10.708 and 10.644 um in the
-west and east end sections, 36 pairs in all, which the flow's floorplan log
-prints as its ``pdn:`` line. The database of run 12, from which the views
-and tables of this chapter were made, has the earlier grid of six M7 pairs
-at a pitch of 74.052 um, one west of each band, so six pin shapes a net (see
-the supply-pin table at the end), and read a drop of 9.73% at bank 10 with
-the supplies at those shapes (top sign-off, run 12, commit 3af72ab). The pin
-count, the pitch and the drop of the new grid need a new run.
+The M7 pairs in every free section are the grid of ``flow/top/pdn.tcl``
+(commit 0e3bd0b). For the 444.312 um die it places six pairs at 9.408 um in
+each of the five sections between bands and three at 10.708 and 10.644 um
+in the west and east end sections, 36 pairs in all, which the flow's
+floorplan log prints as its ``pdn:`` line. Run 18, from which the views and
+tables of this chapter were made, has this grid, and reads a drop of 3.29%
+on VDD and 3.36% on VSS (23.5 mV at lane 1) with the supplies at its M7
+pins (top sign-off, run 18, commit 132a39d), against 9.73% at bank 10 on
+the earlier grid of six pairs (run 12). The limit of 1.5% is not met.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +417,9 @@ count, the pitch and the drop of the new grid need a new run.
        sign-off, commit 3d10cdc)
    * - Top
      - 1.5%
-     - Sixteen two-port banks at 2.0 mW each; 156.2 mW for the whole block
-       at TT, lanes included (top sign-off, run 12, commit 3d10cdc)
+     - Sixteen two-port banks at 2.0 mW each; 273.4 mW for the whole block
+       at TT, lanes included at 27.33 mW each (top sign-off, run 18, commit
+       132a39d)
    * - Block
      - 3%
      - (sum of both)
@@ -466,9 +465,9 @@ on M7 while it obstructs M1 to M6 over the whole outline and the rest of M7.
      - 394.944
      - 419.756
 
-The bands take 148.9 um of the 444.312 um width (33.5%). Of the 6,942 M7
-tracks over the die, the routed base uses 1,953 and none inside a band, so
-71.9% stay free (``make check-m7-tracks``, run 12, commit e01abfa). The band
+The bands take 148.9 um of the 444.312 um width (33.5%). Of the M7 tracks
+over the die, 66.9% stay free on the routed base, and none inside a band is
+used (``make check-m7-tracks``, run 18, commit 132a39d). The band
 edges are the ones that the base's view session read from the database, and
 the revision has the same bands.
 
@@ -548,12 +547,12 @@ rules of a corner's own where a kit has them. The extraction equals the
 flow's and sign-off's, which use the same rules: the SPEF files of both
 levels differ from the flow's ``6_final.spef`` only in their date line, and
 sign-off's SS, TT and FF files of run 12 are copies of one extraction too.
-The netlists equal the flow's ``6_final.v`` apart from the header.
+On run 18 the top's SS and FF files are the same but for the date line, and
+its hand-off netlist is the flow's ``6_final.v``.
 
 The base's views were built by ``make handoff HANDOFF_REVISIONS=base`` from
-copies of the databases of top run 12 and the rebuilt lane, given by
-``HANDOFF_BASE_TOP`` and ``HANDOFF_BASE_LANE``, at two threads
-(``HANDOFF_THREADS``) in 12.0 minutes, with at most 2.1 GB in one session.
+the databases of top run 18 and the lane of e852765, at two threads
+(``HANDOFF_THREADS``) in 10.3 minutes (record 2026-12-26-handoff).
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +563,8 @@ copies of the databases of top run 12 and the rebuilt lane, given by
      - Lane (MB)
      - Notes
    * - GDS
-     - 193.6
-     - 57.4
+     - 187.0
+     - 55.4
      - lanes merged into the top's
    * - LEF
      - 0.20
@@ -576,28 +575,29 @@ copies of the databases of top run 12 and the rebuilt lane, given by
      - 1.28
      -
    * - Netlist
-     - 8.6
-     - 5.5
+     - 9.2
+     - 5.2
      -
    * - SPEF, each corner
-     - 160.5
-     - 70.9
+     - 147.3
+     - 68.0
      -
    * - SDC, func and shift
      - 0.48, 0.47
      - 0.57, 0.54
      -
 
-Read back in OpenROAD, the top's database with these SS parasitics, the
-hand-off func SDC and the lanes' SS model give the views session's slack
-(setup -466.16 ps, hold -148.47 ps at SS), and setup equals sign-off's. The
-worst hold path runs from ``feed_ready`` into ``u_feed.ready_q`` and reads
-5.1 ps worse than sign-off's -143.4 ps at SS (run 12, commit 3af72ab),
-because the input's driver is left out. The standalone ``sta`` 3.1.0, which
-reads the hand-off netlist in place of the database, gives 2.0 ps more of
-setup miss and 2.7 ps more of hold miss. Both abstracts read back into
-OpenROAD with the kit's technology LEF, and all six Liberty views into
-``sta``, without an error or a warning.
+On run 12's views, read back in OpenROAD, the top's database with these SS
+parasitics, the hand-off func SDC and the lanes' SS model gave the views
+session's slack (setup -466.16 ps, hold -148.47 ps at SS), and setup equalled
+sign-off's. The worst hold path ran from ``feed_ready`` into
+``u_feed.ready_q`` and read 5.1 ps worse than sign-off's -143.4 ps at SS
+(run 12, commit 3af72ab), because the input's driver is left out. The
+standalone ``sta`` 3.1.0, which reads the hand-off netlist in place of the
+database, gave 2.0 ps more of setup miss and 2.7 ps more of hold miss. Both
+abstracts read back into OpenROAD with the kit's technology LEF, and all six
+Liberty views into ``sta``, without an error or a warning. These read-backs
+were not repeated on run 18's views.
 
 Estimates
 ---------
