@@ -110,3 +110,49 @@ The box is widened to 160 um (``MERGE_REGION_WIDTH``), about 1.3 times its
 area, which would take the two spots from about 85% to about 65% if the
 cells spread evenly. Run 24 is built with it from run 23's synthesis (the
 same RTL) and keeps the M6 blockage of db14d50.
+
+Run 24: the box at 160 um
+-------------------------
+
+Run 24 (4ee98ea, ``build/top_p``, three threads) was built from run 23's
+synthesis (the same RTL as run 22) with the box at 160 um and the M6
+blockage of db14d50, to its global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Run 24
+     - Run 22
+     - Run 23
+   * - After placement repair
+     - -5.4 ps (TNS -29 ps)
+     - -32.1 ps
+     - -4.8 ps
+   * - Global route, before repair
+     - -117.3 ps, hold -32.0 ps, overflow 6
+     - -164.3 ps, overflow 18
+     - -169.4 ps, overflow 10
+   * - After setup repair
+     - -30.9 ps (TNS -1,968 ps), hold -32.5 ps
+     - -28.2 ps (TNS -1,109 ps)
+     - -109.8 ps (TNS -1,783 ps)
+   * - After the two hold passes
+     - -147.7 ps (TNS -72,174 ps), hold -50.2 ps, overflow 3
+     - -71.4 ps (TNS -1,508 ps), hold -25.7 ps, overflow 34
+     - -117.8 ps (TNS -5,646 ps), hold -22.2 ps, overflow 41
+
+The wider box takes the overflow from 34 to 3 after the hold passes, so the
+congestion that stalled run 22's route is relieved at the global route. But
+the hold passes, which put 1,328 and then 975 delay cells in front of pins
+short of hold and route the whole design again, made both setup and hold
+worse: setup from -30.9 to -147.7 ps and hold from -32.5 to -50.2 ps. A
+hold cell in front of a pin adds delay to that pin's paths alone, so a miss
+of 117 ps more on setup and 18 ps more on hold points at what else the pass
+changes: the legalization around the new cells (up to 8.7 um) and the full
+global route, which routes the clock nets again among them; run 22 lost
+43 ps of setup in the same step. The passes route in full because an
+incremental route over the new cells' nets crashed (``flow/top/global_route.tcl``).
+This reading was not checked path by path, since the global route's
+parasitics are not kept in the database. Run 24 was not routed.

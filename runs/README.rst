@@ -451,6 +451,36 @@ the fix.
      - 209 (the moved pins' nets at the south-east corner)
      - 30 cells added (0.05% against 4%)
      - 2026-12-25-revision-run18
+   * - top run 22 routed again from its global route, 14 threads
+     - 823dfa1
+     - detailed route, stalled, stopped in its 18th iteration
+     - -71.4 at global route (as above)
+     - -1,508 at global route
+     - -25.7 at SS, global route
+     - 34 after the hold passes
+     - 708 after the 16th iteration (all in two spots of the merge's box), 4,407 after the 17th
+     - 47,056 cells at synthesis
+     - 2026-12-26-top-run22-route
+   * - top run 24, merge box 160 um wide
+     - 4ee98ea
+     - global route (not routed)
+     - -147.7 after the hold passes (-30.9 after setup repair, -5.4 at placement)
+     - -72,174 at global route
+     - -50.2 at SS, global route
+     - 6 before repair, 3 after the hold passes
+     - n/a
+     - 47,056 cells at synthesis
+     - 2026-12-26-top-run22-route
+   * - late revision on top run 18, pins over 8 tracks, the pins' box released
+     - da8a05c with ``REV_RELEASE_MARGIN=4``
+     - detailed route, 3,686 nets, stopped in its 24th iteration
+     - ports after repair: ing +12.3, feed +12.9, sb +27.9 (base's misses kept)
+     - -18,352 after repair
+     - ports: +3.6 at FF after repair
+     - n/a
+     - 4,541 from the 4th iteration on
+     - 37 cells added, 5 resized (0.06% against 4%)
+     - 2026-12-26-revision-run18
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

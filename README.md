@@ -31,9 +31,12 @@ now one comparator and a one-hot select deep, and the scale gate's enable
 comes from two registers (review row S8, reviewed outside the change). Top
 run 22 (823dfa1), built on it with the tree's leaf balance off, reached its
 global route at -71.4 ps (-28.2 ps before its hold passes), and the merge is
-no longer among its worst paths; its detailed route was stopped in its 18th
-iteration, so its routed figures are not known (record
-2026-12-25-top-run22). The M5 shorts were traced to nets that drop through
+no longer among its worst paths (record 2026-12-25-top-run22). Its detailed
+route stalled twice, at eight and at 14 threads, near 710 violations after
+its 16th iteration, every one in two spots of the merge's placement box
+where cells cover 83% and 86% of the area, so it has no routed figures
+(record 2026-12-26-top-run22-route). The box is 160 um wide from run 24
+(4ee98ea). The M5 shorts were traced to nets that drop through
 the lanes' M5 obstruction from free M6 tracks inside the reserved bands, and
 the floorplan now blocks M6 there (db14d50, run 23, global route only). The
 late revision's round on run 18 placed the sideband pins on the east edge,
@@ -50,11 +53,11 @@ their figures, are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 20: -12.3 ps (TNS -42 ps) after legalization; run 19: -20.6 ps; run 18: -173.2 ps after legalization (-90.8 ps in the repair table before it) (ideal clocks, estimates) | top run 20, 6082b86; run 19, 8a54cef; run 18, 132a39d |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 24: -5.4 ps (TNS -29 ps); run 20: -12.3 ps (TNS -42 ps) after legalization; run 19: -20.6 ps; run 18: -173.2 ps after legalization (-90.8 ps in the repair table before it) (ideal clocks, estimates) | top run 24, 4ee98ea; run 20, 6082b86; run 19, 8a54cef; run 18, 132a39d |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS | lane sign-off, e852765 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 18 | top sign-off, run 18, 132a39d |
-| Top global route | no overflow | run 18: 9 before repair (M4, M5), and the detailed router ended on 2 M5 shorts at the lanes' north edges; run 22: 18 before repair, 34 after the hold passes; run 23 (M6 blocked at the lane edges): 10 and 41 | top run 18, 132a39d; run 22, 823dfa1; run 23, db14d50 |
+| Top global route | no overflow | run 18: 9 before repair (M4, M5), and the detailed router ended on 2 M5 shorts at the lanes' north edges; run 22: 18 before repair, 34 after the hold passes, and its detailed route stalled near 710 violations in the merge's box; run 23 (M6 blocked at the lane edges): 10 and 41; run 24 (merge box 160 um wide): 6 and 3 | top run 18, 132a39d; run 22, 823dfa1; run 23, db14d50; run 24, 4ee98ea |
 | Top routed, func | setup and hold >= 0 at SS and FF | routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing), -272.5 ps and -2.9 ps globally routed again (its own extraction) | top sign-off, run 18, 132a39d; top sign-off, run 21, 47e89aa; ECO rounds, 0c3465e and 16b356c |
 | Top LVS | no short, no open | run 18: LVS passes; the routing check lists the 2 M5 shorts above | top sign-off, run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
@@ -110,8 +113,8 @@ revision's clean route, sign-off, own checks and views, and a clean
 Release 1.0 has not been made. No clean `make signoff` run has been made,
 and the targets in `signoff/pending` have not yet had three attempts each at
 their causes. The hand-off views can be built from the best routed database
-of each level with `make handoff`; the base's were last built from top run 12
-(record 2026-12-24-handoff).
+of each level with `make handoff`; the base's were last built from top run 18,
+the database of record (record 2026-12-26-handoff, 5cf8149).
 
 ## RTL freeze
 
