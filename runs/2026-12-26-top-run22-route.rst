@@ -145,14 +145,28 @@ blockage of db14d50, to its global route:
 
 The wider box takes the overflow from 34 to 3 after the hold passes, so the
 congestion that stalled run 22's route is relieved at the global route. But
-the hold passes, which put 1,328 and then 975 delay cells in front of pins
-short of hold and route the whole design again, made both setup and hold
-worse: setup from -30.9 to -147.7 ps and hold from -32.5 to -50.2 ps. A
-hold cell in front of a pin adds delay to that pin's paths alone, so a miss
-of 117 ps more on setup and 18 ps more on hold points at what else the pass
-changes: the legalization around the new cells (up to 8.7 um) and the full
-global route, which routes the clock nets again among them; run 22 lost
-43 ps of setup in the same step. The passes route in full because an
-incremental route over the new cells' nets crashed (``flow/top/global_route.tcl``).
-This reading was not checked path by path, since the global route's
-parasitics are not kept in the database. Run 24 was not routed.
+after the two hold passes, which put 1,328 and then 975 delay cells in
+front of pins short of hold and route the whole design again, setup read
+-147.7 ps instead of -30.9 ps and hold -50.2 ps instead of -32.5 ps.
+
+Each database was globally routed again from no routes, with the flow's
+arguments, and timed on that route's parasitics (``make top-script
+TRIAL=_p``):
+
+.. code-block:: text
+
+   5_1_grt_setup.odb (after setup repair, before the hold passes): worst slack max -135.69, min -45.58, tns -41,888
+   5_1_grt.odb (after the hold passes):                            worst slack max -147.65, min -50.22, tns -72,174
+
+So the full route itself takes setup from -30.9 to -135.7 ps: setup repair
+works on the incremental route that it updates as it goes, and a fresh route
+of the same netlist lays other wires. The hold cells add 12 ps more. The
+worst path of the fresh route runs from the bank writer's FIFO head in the
+south-west to ``bank_write_data[270]`` in the south-east, launched 95 ps
+later than it is captured, through an ``AOI21x1`` that drives 13.75 fF at
+229 ps of slew (101 ps) and a wire buffer of 153 ps. The guides that the
+detailed router follows are those of the last full route, so the routed
+design meets the fresh route's timing, not the repair's. The hold passes route in full because an incremental route
+over the new cells' nets crashed (``flow/top/global_route.tcl``). The next
+step is a setup repair after the hold passes, on the route whose guides are
+written, with only incremental routes after it. Run 24 was not routed.
