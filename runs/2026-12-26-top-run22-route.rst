@@ -166,7 +166,7 @@ south-west to ``bank_write_data[270]`` in the south-east, launched 95 ps
 later than it is captured, through an ``AOI21x1`` that drives 13.75 fF at
 229 ps of slew (101 ps) and a wire buffer of 153 ps. The guides that the
 detailed router follows are those of the last full route, so the routed
-design meets the fresh route's timing, not the repair's. The hold passes route in full because an incremental route
+design takes the fresh route's wires, not those that the repair timed. The hold passes route in full because an incremental route
 over the new cells' nets crashed (``flow/top/global_route.tcl``). The next
 step is a setup repair after the hold passes, on the route whose guides are
 written, with only incremental routes after it. Run 24 was not routed.

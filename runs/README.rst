@@ -481,6 +481,16 @@ the fix.
      - 4,541 from the 4th iteration on
      - 37 cells added, 5 resized (0.06% against 4%)
      - 2026-12-26-revision-run18
+   * - late revision on top run 18, violation nets routed again in rounds
+     - da8a05c
+     - detailed route, round 1 of 2 (not ended at this commit)
+     - ports before routing: ing +12.3, feed +12.9, sb +27.9 (base's misses kept)
+     - -18,352 after repair
+     - ports: +3.6 at FF after repair
+     - n/a
+     - round 0: 227 after 20 iterations; round 1 (119 nets): 2,119, 291, 254 after its first iterations
+     - 37 cells added, 5 resized (0.06% against 4%)
+     - 2026-12-26-revision-run18
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration
