@@ -120,5 +120,55 @@ back (174, then 178 nets to route). The third attempt, round 0, went 528,
 
 So the nets that the access retries release, in the densest part of the
 merge's box, fail as much as the moved pins' nets at the south edge. Round
-1 released the 119 nets that the report names and routed them again:
-2,119 violations after its first iteration, 1,013 at 70% of its second.
+1 released the 119 nets that the report names and routed them again from
+their guides: 2,119, 291, 254, then 232 from its 4th iteration and 228 from
+its 14th, ending on 228. Its report holds the same nets in the same places
+(113 violations over the merge, 115 at the south edge; ``_00307_`` 22,
+``fanout_tree_37_l0_30_net`` 20, ``pmax_data[96]`` 19, ``sb_data[3]`` 19),
+among them shorts with nets that it names too:
+
+.. code-block:: text
+
+   7  Short M4  net:pmax_data\[96\] net:net41474
+   5  Short M4  net:sb_data[3] net:net29347
+   5  Lef58CutSpacingTable V4  net:sb_data[3]
+
+Routing the same nets again along the same guides gives the same result:
+the guides come from the round's global route, in which the kept wires
+count only as used capacity of each gcell, and the released nets go back
+into the same gcells among the same kept shapes. Wider guides for the
+released nets, or releasing the kept nets that share those gcells with
+them, are the next attempts, with the pins without access found before the
+route, so that their nets are not released into the merge's box during it.
+
+Round 2 released the same 119 nets and ended on 229 violations (2,120
+after its first iteration). The round then filled, extracted its own
+parasitics and timed the revision with its constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - from ``ing_*``
+     - +5.4
+     - +2.2
+   * - from ``feed_*``
+     - +7.2
+     - +25.5
+   * - from ``sb_*``
+     - +5.5
+     - +31.2
+   * - to ``ing_*``, ``feed_*``, ``sb_*``
+     - +212.6, +215.5, +210.3
+     - +86.1, +42.4, +55.0
+   * - whole design
+     - -160.2 (the base's -160.6)
+     - -39.6 (the base's -39.3)
+
+Every path through the revision's ports passes on the routed revision's
+own extraction, and the base's misses stay as they were. The 229 routing
+violations stay, so the revision is not clean. Its final report and GDS
+(``make top-rev-finish``), the changed-cell count, ``make checks-rev``, its
+sign-off and its views had not run at this commit.

@@ -483,12 +483,12 @@ the fix.
      - 2026-12-26-revision-run18
    * - late revision on top run 18, violation nets routed again in rounds
      - da8a05c
-     - detailed route, round 1 of 2 (not ended at this commit)
-     - ports before routing: ing +12.3, feed +12.9, sb +27.9 (base's misses kept)
-     - -18,352 after repair
-     - ports: +3.6 at FF after repair
+     - detailed route, two rounds of violation nets, own extraction
+     - ports routed: ing +5.4, feed +7.2, sb +5.5 (base's misses kept, -160.2)
+     - -18,297 routed
+     - ports: +2.2 at FF routed (base's -39.6 kept)
      - n/a
-     - round 0: 227 after 20 iterations; round 1 (119 nets): 2,119, 291, 254 after its first iterations
+     - 227 after round 0, 228 after round 1, 229 after round 2 (119 nets each)
      - 37 cells added, 5 resized (0.06% against 4%)
      - 2026-12-26-revision-run18
 
