@@ -169,6 +169,16 @@ parasitics and timed the revision with its constraints:
 
 Every path through the revision's ports passes on the routed revision's
 own extraction, and the base's misses stay as they were. The 229 routing
-violations stay, so the revision is not clean. Its final report and GDS
-(``make top-rev-finish``), the changed-cell count, ``make checks-rev``, its
-sign-off and its views had not run at this commit.
+violations stay, so the revision is not clean. The round then wrote its
+final report and GDS, and two of the own checks ran on it:
+
+- ``make check-eco-changes-top``: PASS. 37 cells added and 5 resized (hold
+  buffers of the base), 42 of 65,541 (0.06% against 4%), none removed or
+  moved, no clock cell, no clock net rewired (of 1,602), no macro, the 90
+  ``sb_*`` pins on the east edge, no other pin moved.
+- ``make check-m7-tracks`` on the revision: PASS. 69,922 signal nets routed
+  and none unrouted, so the released nets kept their guides; 66.9% of the
+  M7 tracks free, none taken in the bands.
+
+Not run on it: flat timing, flat clock and scan shift (the rest of ``make
+checks-rev``), the top revision's sign-off and its hand-off views.

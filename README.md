@@ -51,8 +51,9 @@ path through the revision's ports passes (ingress +5.4 ps setup and +2.2 ps
 hold, feed +7.2 ps, sideband +5.5 ps), but the route ends on 229
 violations, at the sideband nets on the south edge and at nets released in
 the merge's box on two pins without access point, and two rounds that
-route the violating nets again along their guides did not clear them
-(records 2026-12-25-revision-run18, 2026-12-26-revision-run18). The open items, with
+route the violating nets again along their guides did not clear them; its
+changed-cell count passes (42 cells, no clock cell) and no net is left
+unrouted (records 2026-12-25-revision-run18, 2026-12-26-revision-run18). The open items, with
 their figures, are listed in `signoff/pending`.
 
 ## Targets and measured figures
@@ -75,7 +76,7 @@ their figures, are listed in `signoff/pending`.
 | Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
 | SLVT cells | at most 35% | 6.8% of all cells (top 9.1%, final netlists) | `make check-slvt`, run 18, 132a39d |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
-| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | on run 18: 90 `sb_*` pins on the east edge (y 2.0 to 25.0 um), 37 cells added and 5 resized (0.06% of 65,541), routed, on its own extraction ing +5.4 ps setup and +2.2 ps hold, feed +7.2 ps, sb +5.5 ps (the base's -160.2 ps kept), with 229 routing violations (sideband nets at the south edge, released nets in the merge's box) after two rounds of routing the violating nets again; the first round of 82b3238 routed to 209 violations with 8 nets unrouted, ports on its own extraction ing -12.4 ps, feed -10.2 ps, sb +11.8 ps; lane revision SIGNOFF PASS (29 checks) | revision round on run 18, da8a05c (record 2026-12-26-revision-run18); 82b3238 (record 2026-12-25-revision-run18); lane revision sign-off, a7d7c79 |
+| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | on run 18: 90 `sb_*` pins on the east edge (y 2.0 to 25.0 um), 37 cells added and 5 resized (0.06% of 65,541), routed, on its own extraction ing +5.4 ps setup and +2.2 ps hold, feed +7.2 ps, sb +5.5 ps (the base's -160.2 ps kept), with 229 routing violations (sideband nets at the south edge, released nets in the merge's box) after two rounds of routing the violating nets again, changed-cell count PASS, no net unrouted (`make check-eco-changes-top`, `check-m7-tracks`); the first round of 82b3238 routed to 209 violations with 8 nets unrouted, ports on its own extraction ing -12.4 ps, feed -10.2 ps, sb +11.8 ps; lane revision SIGNOFF PASS (29 checks) | revision round on run 18, da8a05c (record 2026-12-26-revision-run18); 82b3238 (record 2026-12-25-revision-run18); lane revision sign-off, a7d7c79 |
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the RTL of 823dfa1 (45,526 in run 18) | `signoff run --only size`, run 22, 823dfa1; top sign-off, run 18, 132a39d |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
