@@ -2,7 +2,7 @@
 # The top keeps the lane's abstract from the moment it read it. When the lane's final abstract
 # (LANE_VIEWS) blocks more than that, wires that the top routed in the difference lie on the lane's own
 # shapes in the merged GDS. This step gives the placed lane the final obstructions, removes the wires
-# of every net that now crosses them and routes those nets again. Pins must be equal, or it stops.
+# of every net that reaches into what they add and routes those nets again. Pins must be equal, or it stops.
 # On a top built from the final abstract it finds nothing and writes the same database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -113,8 +113,9 @@ foreach box $lef_obstructions {
   odb::dbBox_create $master [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
 
-# placed obstructions, layer by layer
+# placed obstructions, layer by layer, final and as routed
 set blocked [dict create]
+set routed_blocked [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $master} {
     continue
@@ -127,6 +128,26 @@ foreach inst [$block getInsts] {
     lassign $box layer x0 y0 x1 y1
     dict lappend blocked $layer [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
   }
+  foreach box $old_obstructions {
+    lassign $box layer x0 y0 x1 y1
+    dict lappend routed_blocked $layer [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
+  }
+}
+
+# A shape counts where it reaches into a final obstruction outside every obstruction that the route
+# already kept it from. Pin access inside the lane's outline lies under the M1 to M5 obstruction in
+# both abstracts and does not count; with it counted, 5,887 nets of run 26 were routed again.
+proc routed_around {layer x0 y0 x1 y1} {
+  if {![dict exists $::routed_blocked $layer]} {
+    return 0
+  }
+  foreach box [dict get $::routed_blocked $layer] {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc overlaps {layer x0 y0 x1 y1} {
@@ -135,7 +156,9 @@ proc overlaps {layer x0 y0 x1 y1} {
   }
   foreach box [dict get $::blocked $layer] {
     lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 &&
+        ![routed_around $layer [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] [expr {min($x1, $bx1)}] \
+          [expr {min($y1, $by1)}]]} {
       return 1
     }
   }

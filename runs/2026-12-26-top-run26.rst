@@ -1,0 +1,189 @@
+Rebuild on a new machine, top run 26
+====================================
+
+The build folder of the earlier runs did not survive a change of machine,
+so every database was made again from the committed files at 8e4e666: the
+lane to GDS, its views, then the top (run 26). Nothing in the flow was
+changed. This record gives what the rebuild showed about repeatability and
+the figures of run 26, the first top of the current RTL (after review row
+S8) whose global route met the 5% bar for a detailed route.
+
+Lane
+----
+
+``make lane-final NUM_CORES=8`` took 43 minutes (2,591 s, the flow's own
+table), the detailed route 22.8 minutes at eight threads with 0
+violations, 15.2 GB at its peak. The views were written from the final
+database and its SPEF, one corner a session (``flow/lane/views.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Lane of record (``runs/signoff.csv``, e852765, db14d50)
+     - Rebuilt at 8e4e666
+   * - ``signoff run signoff/sculptor_lane.toml``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup / hold slack (ns)
+     - 0.006079 / 0.007345
+     - 0.006079 / 0.007345
+   * - wire length (um), power (mW)
+     - 2.5213e+05, 27.328
+     - 2.5213e+05, 27.328
+   * - ``signoff run signoff/sculptor_lane_eco.toml``
+     - SIGNOFF PASS, 30 checks (a7d7c79)
+     - SIGNOFF PASS, 30 checks
+   * - ``make lane-scan-shift``
+     - 9,408 scan_out and 9,402 flop checks, no mismatch
+     - the same
+   * - ``make lane-check-floorplan``, ``scripts/xcheck.sh``
+     - PASS, PASS
+     - PASS, PASS
+
+At a fixed thread count the lane repeats to the last digit of every figure
+that sign-off records.
+
+Top, run 26
+-----------
+
+Order of the build. To start the top while the lane routed, the top was
+synthesized and placed on views of the lane's tree database (the same
+abstract and pins, ``make lane-views LANE_VIEW_ODB=build/lane/results/4_cts.odb
+LANE_VIEW_TREE=1``), and the final views were put in place before the top's
+global route. ``make top-final`` builds the top on the final views only, so
+run 26 is not what ``make signoff`` builds; its placement and tree differ
+from such a build by the lane's boundary timing. (The flow placed the top a
+second time when the view files changed under it; the figures are of that
+second placement.) Eight threads up to the global route, 14 for the
+detailed route.
+
+Figures at SS, func mode, from the step logs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Point
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+   * - placement (ideal clocks)
+     - -5.97
+     - -27.7
+     - n/a
+     - n/a
+   * - after the tree and its repair (placement parasitics)
+     - +0.58
+     - 0
+     - +15 margin met (1,033 hold buffers)
+     - n/a
+   * - global route, before repair
+     - -205.8
+     - -67,653
+     - -48.8
+     - 6
+   * - after design and setup repair (957 s and 1,101 s)
+     - -71.9
+     - -29,727
+     - -48.8
+     - n/a
+   * - after the two hold passes (2,999 and 679 pins)
+     - -124.2
+     - -24,041
+     - -2.6
+     - 9
+   * - after the late setup repair, restarted (see below)
+     - -39.5 (-32.9 in the repair's own estimate)
+     - -11,394
+     - -2.6
+     - n/a
+
+The late setup repair in the global-route step crashed the first time:
+``Signal 11 received`` at move 312 of ``repair_timing``, with the
+incremental global route open, at -64.5 ps in its own estimate (worst
+endpoint ``u_bank_writer.bank_write_data[713]``). The step's restart from
+the database written after the hold passes (``make top-script
+SCRIPT=flow/top/global_route_resume.tcl LOG=5_1_grt_resume``) routed the
+design again in full, gave the hold passes' figures again (-124.19 ps), and
+its repair ended in 148 s on -32.9 ps (449 cells resized, 66 buffers in,
+25 out); legalization and the incremental route cost 6.6 ps. Run 25, the
+same restart on run 24's database, had ended on -124.5 ps: the setup
+repair at global route depends on the routes it is given, and a different
+placement gave a different end.
+
+-39.5 ps is 4.3% of the 909 ps period, inside the 5% at which a detailed
+route is started.
+
+Detailed route
+--------------
+
+``make top-do-5_2_route NUM_CORES=14``: 0 violations after the 21st
+iteration, in 81.7 minutes (4,901 s) and 29.5 GB at its peak. Violations
+after each iteration (iteration numbers from 0; the router's log), against
+run 25 and run 18:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Iteration
+     - Run 26
+     - Run 25 (0bd0c44)
+     - Run 18 (132a39d)
+   * - 0
+     - 29,619
+     - 30,070
+     - 27,849
+   * - 1
+     - 6,794
+     - 7,561
+     - 6,108
+   * - 3
+     - 1,393
+     - 1,765
+     - 570
+   * - 5
+     - 626
+     - 1,091
+     - 121
+   * - 10
+     - 216
+     - 604
+     - 21
+   * - 15
+     - 20
+     - 188
+     - 6
+   * - 21
+     - 0
+     - about 124 (not ended)
+     - n/a (2 at the end)
+
+From the 5th iteration on, every violation lay in the scale merge's box
+in the north strip (x 160 to 280 um, y 240 to 280 um in the 5th
+iteration's report: 311 end-of-line keep-outs, 159 shorts, 57 spacing);
+the last four, after the 20th, at y 253 to 255 um, three of them against
+the supply rails on M2 to M4.
+
+Lane abstract step
+------------------
+
+Since run 26 was placed on the tree database's abstract, whose M6 and M7
+obstructions and threshold-voltage layers end 0.005 um west and 0.107 um
+east of the final abstract's, ``flow/top/lane_abstract.tcl`` did not find
+the two equal. It gave the placed lanes the final obstructions and took off
+the wires of every net that reached into them: 5,887 nets, among them every
+net on a lane pin, since the pins lie inside the full-outline M1 to M5
+obstruction of both abstracts. Routing those again left 10,504 violations
+at 80% of the first iteration (stopped).
+
+The step now counts a shape only where it reaches into a final obstruction
+outside every obstruction that the route had already kept it from (the
+intersection with the final box must not lie inside one of the routed
+abstract's boxes on that layer). Run again on the same routed database it
+found 0 nets, and wrote the database with the final obstructions. A top
+built on the final views (make's order) has equal abstracts, and the step
+does nothing there, as before.
