@@ -436,7 +436,12 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   }
   # The moved pins' nets are long, and routed without repair one reached 405.6 ps of slew at its register
   # (run 18's revision, record 2026-12-26-revision-reroute), so slew and capacitance are repaired first.
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  # The registers sit on clock nets and are held, and the repair stops with RSZ-3006 at the first net
+  # that it would buffer in front of one (run 26: u_scale_queue.sb_data[7]/D); what it did by then stands.
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose} \
+      message]} {
+    puts "eco: design repair stopped: $message"
+  }
   repair_setup_round 1 $buffer_percent
   repair_setup_round 2 $buffer_percent
 

@@ -187,3 +187,15 @@ abstract's boxes on that layer). Run again on the same routed database it
 found 0 nets, and wrote the database with the final obstructions. A top
 built on the final views (make's order) has equal abstracts, and the step
 does nothing there, as before.
+
+That database did not carry the final abstract all the same: sign-off's
+macros check found the lane master different from the final LEF on six
+threshold-voltage obstruction layers, holding both the routed abstract's
+boxes and the final ones. ``odb::dbBox_destroy`` leaves a library master's
+boxes in place (tried alone on the tree-database LEF: 11 obstructions
+before and 11 after). The step now compares the master with the final LEF
+once the nets are routed and stops if they differ. On a copy of run 26's
+routed database (``make top-lane-abstract TRIAL=_abs``) it found 0 nets
+and stopped with ``lane_abstract: the routed top's lane master keeps
+obstructions that .../sculptor_lane.lef does not have; build the top on the
+final lane views``.

@@ -112,6 +112,17 @@ foreach box $lef_obstructions {
   lassign $box layer x0 y0 x1 y1
   odb::dbBox_create $master [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
+# dbBox_destroy leaves a library master's boxes in place (seen on run 26: the routed abstract's
+# threshold-voltage obstructions stayed beside the final ones, and sign-off's macros check found six
+# layers that differ from the final LEF). The master then holds both sets, which keeps routing
+# conservative, but it is not the final abstract, so the step stops once the nets are routed.
+set master_obstructions {}
+foreach box [$master getObstructions] {
+  if {![$box isVia]} {
+    lappend master_obstructions [box_list $box]
+  }
+}
+set abstract_replaced [expr {[lsort -unique $master_obstructions] eq [lsort -unique $lef_obstructions]}]
 
 # placed obstructions, layer by layer, final and as routed
 set blocked [dict create]
@@ -234,3 +245,6 @@ if {[llength $crossing]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_lane_abstract_drc.rpt -verbose 1
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+if {!$abstract_replaced} {
+  error "lane_abstract: the routed top's lane master keeps obstructions that $lef_file does not have; build the top on the final lane views"
+}
