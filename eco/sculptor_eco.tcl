@@ -309,7 +309,12 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   # Every cell with a pin on a clock net is held: buffers, the macros' and the registers' clock pins. A
   # held clock gate stopped setup repair when it buffered the gate's enable net (ODB-0370 on run 18's
   # revision, in both rounds). The gates are left free, since every ICG master is barred from use, and
-  # the count below fails the round if one is resized or moved.
+  # the count below fails the round if one is resized or moved. Held registers stopped every setup round
+  # of run 26's round at its first move (RSZ-3006, a buffer in front of a held register's D pin), so the
+  # registers are left free in the same way, their masters barred from use, and so are the macros and
+  # lanes, which have no other master and do not move.
+  set register_masters {DFF* SDF* DHL* DLL* ASYNC_DFF*}
+  set_dont_use [get_lib_cells [lmap pattern $register_masters {string cat $pattern _ASAP7_75t_*}]]
   set held_cells 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -318,7 +323,14 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      set register 0
+      foreach pattern $register_masters {
+        if {[string match $pattern $master_name]} {
+          set register 1
+        }
+      }
+      if {$register || [string match ICG* $master_name] || [[$inst getMaster] isBlock]} {
         continue
       }
       if {![$inst isDoNotTouch]} {

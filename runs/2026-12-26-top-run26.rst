@@ -199,3 +199,56 @@ routed database (``make top-lane-abstract TRIAL=_abs``) it found 0 nets
 and stopped with ``lane_abstract: the routed top's lane master keeps
 obstructions that .../sculptor_lane.lef does not have; build the top on the
 final lane views``.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff-top NUM_CORES=12`` (``signoff run signoff/sculptor.toml -D
+top=build/top/results/ -j 12``), the first sign-off run of a top of the
+current RTL. Passed: lock, size, structure, design, placement, bench,
+crossings, coverage, equiv, grid, parasitics, corners, gatesim (24 of 24),
+power, lvs, exceptions, constrained, sdc, mutants. The rest:
+
+.. code-block:: text
+
+   FAIL  rtl          nothing fails under the pending row sculptor:rtl: remove the row
+   FAIL  routing      nothing fails under the pending row sculptor:routing: remove the row
+   FAIL  macros       lef/sculptor_lane: 6 differences from the LEF that the layout was made with
+   OPEN  slack        setup/func/SS: -0.098739 ns, u_scale_queue.next_beat_q[0] to sb_data[0];
+                      646 of 33736 endpoints miss; hold/func/FF: -0.006916 ns,
+                      u_lane2/pr_data[57] to u_bank_writer.g_fifo[2].u_fifo.g_entry[2].entry_q[57]
+   OPEN  electrical   slew/func/SS: 61 pins over; worst u_scale_merge.u_column_gate.u_icg_clone28/ENA
+                      0.4446 ns; capacitance: 1 pin, _40208_/Y 24.57 fF (at most 23.04)
+   OPEN  clocks       port_skew/func/SS/clk 0.049849 ns (at most 0.04545), 41 of 1655 port registers;
+                      TT 0.050975, FF 0.053243; clock slew/func/TT 209.45 ps on 19 pins (u_feed.tile_out)
+   OPEN  ir           drop/VDD 3.7554 % (26.3 mV at clkbuf_2_1__f_clk_trunk_south_west_gated_net),
+                      drop/VSS 3.3573 % (at u_lane1)
+
+So the rtl and routing rows were removed from ``signoff/pending``: run 26
+matches the RTL, and its routing has no short, where runs 18 and 21 ended
+on M5 shorts at the lanes' north edges. The macros failure is the abstract
+fault above.
+
+Own checks on the final databases (``make check-slvt check-m7-tracks
+check-clock-flat check-flat-timing``, ``make top-check-floorplan``):
+
+.. code-block:: text
+
+   all (top + 4 lanes)      14,062   217,869    6.5%        slvt_share: PASS
+   M7 tracks over the die: 6942, taken 2414, free 4528 (65.2%)   m7_tracks: PASS
+   check_floorplan top: 0 failed
+   top 13835 pins 383.9 to 532.1 ps, skew 148.2; lanes 39.2 each
+   clock_flat: FAIL (skew 148.2 ps over 100 ps)
+   func   slow   setup -254.9 (859)   hold  20.9
+   func   fast   setup  109.5         hold -22.5 (482)
+   shift  slow   setup  436.2         hold  19.1
+   shift  fast   setup  661.0         hold  -4.6 (8)
+   flat_timing: FAIL
+
+The flat worst path runs from ``u_scale_merge.scale_data[60]`` through two
+BUFx16f (the second loaded with 71.8 fF) to lane 3's input hold cell
+``hold7131`` (HB4xp67), and 619 ps of it lie between the second buffer's
+output and the hold cell's output: the top's wire to the lane pin, the
+lane's input wire and the hold cell. The lane's own sign-off times that
+input against its port budget. This path was not analysed further in the
+session. The top alone, on the lane's Liberty view, reads -98.7 ps.

@@ -521,6 +521,26 @@ the fix.
      - 34,157 after the first iteration
      - 321 added, 792 resized, 98 moved (1.70% against 4%)
      - 2026-12-26-revision-reroute
+   * - lane built again on a new machine (eight threads)
+     - 8e4e666
+     - GDS, sign-off of the lane and of its revision
+     - +6.1 (sign-off)
+     - 0
+     - +7.3 at FF (sign-off)
+     - n/a
+     - 0
+     - 6,277.6
+     - 2026-12-26-top-run26
+   * - top run 26, the flow of run 25 from synthesis, placed on the lane's tree views
+     - 8e4e666, lane abstract step of 94f4cb3
+     - GDS, sign-off run
+     - -39.5 at global route after the late repair (restarted after a crash); -98.7 routed (sign-off)
+     - -11,394 at global route
+     - -6.9 at FF routed (sign-off); -2.6 at SS at global route
+     - 6 before repair, 9 after the hold passes
+     - 0 after the 21st iteration
+     - 47,076 cells at synthesis (the flow's count)
+     - 2026-12-26-top-run26
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -16,27 +16,26 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 The design is **not signed off**, and release 1.0 has not been made. The
 lane partition signs off: `sculptor_lane` gives SIGNOFF PASS (setup
 +6.1 ps, hold +7.3 ps, record 2026-12-25-lane-route-margins, e852765), and
-again on 29 checks at db14d50 on the current RTL, as does the lane's
-revision configuration (`sculptor_lane_eco`, a7d7c79). The top does not.
+again on 29 checks when built anew at 8e4e666 on another machine, with
+every recorded figure the same, as does the lane's revision configuration
+(`sculptor_lane_eco`, 30 checks; record 2026-12-26-top-run26). The top does
+not.
 
-Top run 18 (132a39d, record 2026-12-25-top-run18) is the last top routed to
-GDS and run through the whole sign-off: 22 checks passed there, and it read
-setup -160.6 ps at SS, hold -39.3 ps at FF, port skew 75.9 ps, 49 slew
-misses, IR drop 3.36% and two M5 shorts at lane edges. It was built before
-the scale merge's one-hot maximum (review row S8, 823dfa1), so it no longer
-matches the RTL: the sign-off of its revision fails `rtl` on 355 registers,
-all through `u_scale_merge` (record 2026-12-26-revision-reroute). The tops
-on the current RTL are runs 22 to 25. Run 22's detailed route stalled in
-the merge's placement box (records 2026-12-25-top-run22,
-2026-12-26-top-run22-route); the box is 160 um wide from run 24, whose hold
-passes undid its setup repair; run 25 repairs setup again after them and
-reads -124.5 ps at its global route (record 2026-12-26-top-run25). It was
-routed all the same, to give the ECO round a base on the current RTL; its
-detailed route fell to 154 violations after its 16th iteration and 268
-after its 18th, and did not end within the session, so no top of the
-current RTL is routed yet. Its
-worst class, the bank writer's FIFO head to `bank_write_data`, has 891.5 ps
-of data path across about 250 um and 95 ps of skew against it.
+Top run 26 (8e4e666, with the lane abstract step of 94f4cb3; record
+2026-12-26-top-run26) is the first top of the current RTL routed to GDS.
+Its late setup repair at global route ended on -39.5 ps, and its detailed
+route on 0 violations after the 21st iteration (82 minutes at 14 threads).
+On sign-off's parasitics it reads setup -98.7 ps at SS (646 endpoints) and
+hold -6.9 ps at FF (33 endpoints), against run 18's -160.6 ps and -39.3 ps;
+flat with its four lanes -254.9 ps and -22.5 ps, the worst path running
+619 ps from a top buffer through a lane pin and the lane's input hold
+cell. Its flat clock reads 532.1 ps insertion and 148.2 ps skew (run 18:
+365.5 ps). It was placed on the lane's tree-database views to start while
+the lane routed, so it is not what `make signoff` builds, and its lane
+master keeps the old abstract's obstructions beside the final ones, which
+fails sign-off's macros check. Run 18 (132a39d), the last top through a
+whole sign-off before run 26, predates the scale merge's one-hot maximum
+(review row S8, 823dfa1) and no longer matches the RTL.
 
 The late revision's script now routes every signal net again, with the
 clock nets kept, the base's guides for unchanged nets and guides from a
@@ -64,7 +63,7 @@ listed in `signoff/pending`.
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 26 (and of run 18) | top sign-off, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
 | Top global route | no overflow | run 26: 6 before repair, 9 after the hold passes, and the detailed router ended on 0 violations after its 21st iteration; run 18: 9 before repair (M4, M5), and the detailed router ended on 2 M5 shorts at the lanes' north edges; run 22: 18 before repair, 34 after the hold passes, and its detailed route stalled near 710 violations in the merge's box; run 23 (M6 blocked at the lane edges): 10 and 41; run 24 (merge box 160 um wide): 6 and 3; run 25 (setup repaired again after the hold passes): 3 | top run 18, 132a39d; run 22, 823dfa1; run 23, db14d50; run 24, 4ee98ea; run 25, 0bd0c44; run 26, 8e4e666 and 94f4cb3 |
 | Top routed, func | setup and hold >= 0 at SS and FF | routed run 26, the first top of the current RTL routed: setup -98.7 ps at SS (646 of 33,736 endpoints, u_scale_queue.next_beat_q[0] to sb_data[0]), hold -6.9 ps at FF (33 endpoints, u_lane2/pr_data[57] to the bank writer's FIFO); routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing), -272.5 ps and -2.9 ps globally routed again (its own extraction) ; run 25: route not ended (268 violations after its 18th iteration), no figure | top sign-off, run 26, 8e4e666 and 94f4cb3; top sign-off, run 18, 132a39d; run 25, 0bd0c44; top sign-off, run 21, 47e89aa; ECO rounds, 0c3465e and 16b356c |
-| Top LVS | no short, no open | run 18: LVS passes; the routing check lists the 2 M5 shorts above | top sign-off, run 18, 132a39d |
+| Top LVS | no short, no open | run 26: LVS passes and the routing check passes (no short; the M5 class at the lanes' north edges of runs 18 and 21 does not appear, and run 26 is the first routed top with the M6 blockage there of db14d50); run 18: LVS passes, the routing check lists 2 M5 shorts | top sign-off, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
 | Free M7 tracks at the top | at least a third | 65.2% of M7 tracks free, no shape inside the 6 bands (routed run 26; run 18 66.9%) | `make check-m7-tracks`, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
@@ -101,14 +100,14 @@ floorplan, placement, chain, four-state and changed-cell checks with their
 failing cases, and the revision's route method (every signal net routed
 again).
 
-Open: a top on the current RTL routed and signed off (run 18 predates
-review row S8); the top's setup, hold, port skew, clock slew and slew, flat
-skew, IR drop and flat timing; the M5 shorts at the lanes' north edges (the
-M6 blockage that addresses them is in runs 23 to 25, none routed yet); an
-ECO round that improves on its base once routed; the surviving mutants
-(argued equivalent or unreachable in the review table); the late
-revision on a top of the current RTL, with its slew repair, sign-off, own
-checks and views; and a clean `make signoff` run, which has not been made.
+Open: a top on the current RTL that signs off (run 26 is routed on it,
+with setup -98.7 ps, FF hold -6.9 ps and its lane master's obstructions
+against it); the top's setup, hold, slew, flat skew, flat timing and the
+other checks that run 26's sign-off fails (`signoff/pending`); an ECO round
+that improves on its base once routed; the surviving mutants (argued
+equivalent or unreachable in the review table); the late revision on a top
+of the current RTL, with its sign-off, own checks and views; and a clean
+`make signoff` run, which has not been made.
 
 ## Release
 
