@@ -252,3 +252,40 @@ output and the hold cell's output: the top's wire to the lane pin, the
 lane's input wire and the hold cell. The lane's own sign-off times that
 input against its port budget. This path was not analysed further in the
 session. The top alone, on the lane's Liberty view, reads -98.7 ps.
+
+ECO round on run 26
+-------------------
+
+``make top-fix TOP_REV_BASE=build/top/results/6_final REV_THREADS=3
+REV_STOP_BEFORE_ROUTE=1`` (every path in scope, 30 ps setup margin,
+the base's constraints, no pin moved), on the final SPEF, which gives the
+sign-off run's figures to the tenth (-98.7 ps, -6.9 ps). Two faults of the
+round's script came out and were fixed on the way:
+
+- The slew repair added last session stopped the round at once:
+  ``[ERROR RSZ-3006] Failed to insert buffer before loads for net net40480``
+  after ``Load pin 'u_scale_queue.sb_data[7]$_DFF_P_/D' is dont_touch``.
+  It is now caught like the setup rounds' stops.
+- Every setup round then stopped at its first move on the same error,
+  since every cell with a pin on a clock net was held, registers and macros
+  among them (11 cells changed, -79.0 ps). Registers, macros and lanes are
+  now left free, as the clock gates were; the register masters are barred
+  from use, so that no register is resized, and the round's count of
+  clock cells still fails it if one is changed.
+
+With both, before the route:
+
+.. code-block:: text
+
+   eco base, slow: setup WNS -98.7 ps TNS -12181.6 ps, hold WNS 27.3 ps
+   eco base, fast: setup WNS 144.9 ps, hold WNS -6.9 ps TNS -73.2 ps
+   eco repaired, slow: setup WNS -14.0 ps TNS -23.6 ps, hold WNS 27.3 ps
+   eco repaired, fast: setup WNS 151.6 ps, hold WNS 3.1 ps
+   eco: 309 added, 0 removed, 703 resized, 126 moved, 1012 changed of 68529 standard cells (1.48%, budget 2741)
+   eco: wires removed from 1675 nets
+
+The slew repair alone took setup from -98.7 ps to -57.3 ps (the first
+line of the setup round's table). The round's detailed route, which routes
+every signal net again, was not run in this session, so whether the repair
+holds once routed is not known; on run 18 the route took back up to
+28.7 ps of a repair at a 10 ps margin (record 2026-12-26-revision-reroute).
