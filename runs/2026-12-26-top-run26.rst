@@ -289,3 +289,18 @@ line of the setup round's table). The round's detailed route, which routes
 every signal net again, was not run in this session, so whether the repair
 holds once routed is not known; on run 18 the route took back up to
 28.7 ps of a repair at a 10 ps margin (record 2026-12-26-revision-reroute).
+
+The sign-off run's verdict, after drc (pass, 270 of 1,350 windows) and
+record:
+
+.. code-block:: text
+
+   FAIL  record       12 of 18 items passed
+           fail setup_slack_ns: -0.098739, recorded as -0.16057 (within 0.0182)
+           fail hold_slack_ns: -0.006916, recorded as -0.039269 (within 0.0182)
+           fail synth_cells: 47056, recorded as 45526 (within 911)
+   SIGNOFF FAIL sculptor (not signed off): 22 passed; failed: rtl, macros, routing, record;
+     open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The recorded figures are run 18's; each differing one now has a pending
+row until the top of record is built in make's order and recorded again.

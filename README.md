@@ -27,15 +27,21 @@ Its late setup repair at global route ended on -39.5 ps, and its detailed
 route on 0 violations after the 21st iteration (82 minutes at 14 threads).
 On sign-off's parasitics it reads setup -98.7 ps at SS (646 endpoints) and
 hold -6.9 ps at FF (33 endpoints), against run 18's -160.6 ps and -39.3 ps;
-flat with its four lanes -254.9 ps and -22.5 ps, the worst path running
-619 ps from a top buffer through a lane pin and the lane's input hold
-cell. Its flat clock reads 532.1 ps insertion and 148.2 ps skew (run 18:
+flat with its four lanes -254.9 ps and -22.5 ps, the worst path spending
+619 ps between a top buffer and the output of a lane's input hold cell. Its flat clock reads 532.1 ps insertion and 148.2 ps skew (run 18:
 365.5 ps). It was placed on the lane's tree-database views to start while
 the lane routed, so it is not what `make signoff` builds, and its lane
 master keeps the old abstract's obstructions beside the final ones, which
 fails sign-off's macros check. Run 18 (132a39d), the last top through a
 whole sign-off before run 26, predates the scale merge's one-hot maximum
 (review row S8, 823dfa1) and no longer matches the RTL.
+
+The ECO round on run 26 (`make top-fix`, every path in scope, 30 ps setup
+margin) repairs setup from -98.7 ps to -14.0 ps and FF hold from -6.9 ps to
++3.1 ps on the final parasitics, with 1,012 cells changed (1.48%), once the
+round no longer holds registers and macros, which had stopped every repair
+at its first move. Its route, which lays every signal net again, was not
+run, so whether the repair holds once routed is not known.
 
 The late revision's script now routes every signal net again, with the
 clock nets kept, the base's guides for unchanged nets and guides from a
@@ -62,7 +68,7 @@ listed in `signoff/pending`.
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 26 (and of run 18) | top sign-off, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
 | Top global route | no overflow | run 26: 6 before repair, 9 after the hold passes, and the detailed router ended on 0 violations after its 21st iteration; run 18: 9 before repair (M4, M5), and the detailed router ended on 2 M5 shorts at the lanes' north edges; run 22: 18 before repair, 34 after the hold passes, and its detailed route stalled near 710 violations in the merge's box; run 23 (M6 blocked at the lane edges): 10 and 41; run 24 (merge box 160 um wide): 6 and 3; run 25 (setup repaired again after the hold passes): 3 | top run 18, 132a39d; run 22, 823dfa1; run 23, db14d50; run 24, 4ee98ea; run 25, 0bd0c44; run 26, 8e4e666 and 94f4cb3 |
-| Top routed, func | setup and hold >= 0 at SS and FF | routed run 26, the first top of the current RTL routed: setup -98.7 ps at SS (646 of 33,736 endpoints, u_scale_queue.next_beat_q[0] to sb_data[0]), hold -6.9 ps at FF (33 endpoints, u_lane2/pr_data[57] to the bank writer's FIFO); routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing), -272.5 ps and -2.9 ps globally routed again (its own extraction) ; run 25: route not ended (268 violations after its 18th iteration), no figure | top sign-off, run 26, 8e4e666 and 94f4cb3; top sign-off, run 18, 132a39d; run 25, 0bd0c44; top sign-off, run 21, 47e89aa; ECO rounds, 0c3465e and 16b356c |
+| Top routed, func | setup and hold >= 0 at SS and FF | routed run 26, the first top of the current RTL routed: setup -98.7 ps at SS (646 of 33,736 endpoints, u_scale_queue.next_beat_q[0] to sb_data[0]), hold -6.9 ps at FF (33 endpoints, u_lane2/pr_data[57] to the bank writer's FIFO); the ECO round on run 26, 30 ps margin: -14.0 ps and +3.1 ps before its route (1,012 cells, 1.48%), route not run; routed run 18: setup -160.6 ps at SS (665 endpoints), hold -25.5 ps at SS, -20.0 ps at TT, -39.3 ps at FF (81 endpoints); run 21: -155.6 ps, hold -91.0 ps at SS, -30.2 ps at FF; the ECO round on run 18: -15.1 ps and +15.0 ps after repair, -818.8 ps and -2.0 ps once routed again (flat timing), -272.5 ps and -2.9 ps globally routed again (its own extraction) ; run 25: route not ended (268 violations after its 18th iteration), no figure | top sign-off, run 26, 8e4e666 and 94f4cb3; ECO round on run 26, 6481e19; top sign-off, run 18, 132a39d; run 25, 0bd0c44; top sign-off, run 21, 47e89aa; ECO rounds, 0c3465e and 16b356c |
 | Top LVS | no short, no open | run 26: LVS passes and the routing check passes (no short; the M5 class at the lanes' north edges of runs 18 and 21 does not appear, and run 26 is the first routed top with the M6 blockage there of db14d50); run 18: LVS passes, the routing check lists 2 M5 shorts | top sign-off, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
@@ -71,11 +77,11 @@ listed in `signoff/pending`.
 | SLVT cells | at most 35% | 6.5% of all cells (top 7.8%, final netlists of run 26; run 18 6.8%) | `make check-slvt`, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | on run 18 (which predates review row S8): 90 `sb_*` pins on the east edge (y 2.0 to 25.0 um), 37 cells added and 5 resized (0.06% of 65,541, changed-cell count PASS); every signal net routed again: the base's 2 M5 shorts after the route, 11 violations after a further round on them; own extraction ing +2.4 ps setup and +12.3 ps hold, feed -15.8 ps, sb +4.1 ps, whole top -148.7 ps; sign-off fails as the base does, and on 1 LVS short, 28 slew pins (a moved pin's net at 405.6 ps) and rtl (stale base); frozen and equiv pass; with a 30 ps margin and every path in scope, setup +6.1 ps on the base's sign-off parasitics before routing (1,113 cells, 1.70%), route stopped in its first iteration; lane revision SIGNOFF PASS (29 checks) | revision rounds on run 18, e4541b3 (record 2026-12-26-revision-reroute); lane revision sign-off, a7d7c79 |
-| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the RTL of 823dfa1 (45,526 in run 18) | `signoff run --only size`, run 22, 823dfa1; top sign-off, run 18, 132a39d |
+| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the current RTL (run 26 and run 22; 45,526 in run 18) | top sign-off, run 26, 8e4e666; `signoff run --only size`, run 22, 823dfa1; top sign-off, run 18, 132a39d |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 26: 532.1 ps insertion, 148.2 ps skew (top registers 383.9 to 532.1 ps, the earliest the bank writer's bank_write_data; lanes 39.2 ps each); routed run 18: 562.3 ps insertion, 365.5 ps skew (195.5 ps without the core reset synchronizer, which a cloned clock buffer drives at 196.8 ps); run 21: 604.0 and 400.1 ps; the ECO round on run 18, with the clone removed: 566.5 and 205.2 ps (lanes 39.2 ps each); run 15: 492.7 and 117.7 ps | `make check-clock-flat`, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d; run 21, 47e89aa; ECO round, 0c3465e; run 15, 4c63c07 |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.36% (23.5 mV at lane 1); 3.75% in sum | lane sign-off e852765; top sign-off, run 18, 132a39d |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.76% on VDD (26.3 mV at a south-west clock buffer) and 3.36% on VSS in run 26 (run 18: 3.36%); 4.15% in sum | lane sign-off e852765; top sign-off, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of 823dfa1, lane sign-off db14d50 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 28 of 30 (93.3%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of 823dfa1; lane sign-off e852765 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 26 with four lanes: func SS setup -254.9 ps (859 endpoints, u_scale_merge.scale_data[60] to u_lane3's pending_cols_q[60], 619 ps through the lane's input hold cell), func FF hold -22.5 ps (482 endpoints), shift FF hold -4.6 ps (8 endpoints), shift SS hold +19.1 ps; routed run 18 with four lanes: func SS setup -270.6 ps (971 endpoints, scale merge to lane 0's column scales), func hold -25.5 ps (SS) and -39.3 ps (FF); shift mode passes (hold +30.9 ps SS, +0.1 ps FF); run 21: func SS setup -228.9 ps, hold -91.0 ps (SS) and -44.0 ps (FF), shift hold -35.1 ps (SS) | `make check-flat-timing`, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d; run 21, 47e89aa |
