@@ -63,7 +63,7 @@ listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 24: -5.4 ps (TNS -29 ps); run 20: -12.3 ps (TNS -42 ps) after legalization; run 19: -20.6 ps; run 18: -173.2 ps after legalization (-90.8 ps in the repair table before it) (ideal clocks, estimates) | top run 24, 4ee98ea; run 20, 6082b86; run 19, 8a54cef; run 18, 132a39d |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 26: -6.0 ps (TNS -28 ps); run 24: -5.4 ps (TNS -29 ps); run 20: -12.3 ps (TNS -42 ps) after legalization; run 19: -20.6 ps; run 18: -173.2 ps after legalization (-90.8 ps in the repair table before it) (ideal clocks, estimates) | top run 26, 8e4e666; top run 24, 4ee98ea; run 20, 6082b86; run 19, 8a54cef; run 18, 132a39d |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS; the same to the last digit when built again at eight threads | lane sign-off, e852765; lane rebuilt, 8e4e666 (record 2026-12-26-top-run26) |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 26 (and of run 18) | top sign-off, run 26, 8e4e666 and 94f4cb3; run 18, 132a39d |
