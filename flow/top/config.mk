@@ -153,6 +153,12 @@ export CLOCK_BALANCE_ROUNDS = 24
 export CLOCK_DELAY_STEP = 34
 export CLOCK_BALANCE_TOLERANCE = 5
 export CLOCK_LEAF_PERCENTILE = 90
+# sparse sinks split behind leaf buffers (flow/top/clock_split.tcl): slew limit in ps at SS on placement
+# estimates, cluster diameter in um, pins a cluster, rounds
+export CLOCK_SPLIT_SLEW = 60
+export CLOCK_SPLIT_DIAMETER = 20
+export CLOCK_SPLIT_SIZE = 16
+export CLOCK_SPLIT_ROUNDS = 3
 # On routed run 21 the leaf delays that this balance chose on placement estimates widened three of the
 # five branches (north gated 138.3 ps against 93.0 ps without them, south-east gated 103.7 against 64.0,
 # south-west gated 51.0 against 44.5), and one of them, 154 ps once routed, set the worst setup path

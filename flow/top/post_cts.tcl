@@ -207,6 +207,8 @@ read_sdc $::env(SCULPTOR_SDC)
 # buffers in front of it, one for each CLOCK_DELAY_STEP of the gap. The trunk balance below then
 # aligns the branches.
 source $::env(PROJECT_DIR)/flow/common/clock_sinks.tcl
+source $::env(PROJECT_DIR)/flow/top/clock_split.tcl
+clock_split
 
 estimate_parasitics -placement
 set leaf_arrivals {}
