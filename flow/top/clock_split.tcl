@@ -25,7 +25,7 @@ proc clock_split_slow_nets {} {
   return [dict keys $slow]
 }
 
-proc clock_split_net {net master index} {
+proc clock_split_net {net master} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set reach [expr {$::env(CLOCK_SPLIT_DIAMETER) * $units}]
@@ -70,8 +70,18 @@ proc clock_split_net {net master index} {
       expr {(abs([lindex $a 1] - $x) + abs([lindex $a 2] - $y)) - (abs([lindex $b 1] - $x) + abs([lindex $b 2] - $y))}
     }} $driver_x $driver_y] $rest]
   }
-  if {[llength $clusters] < 2} {
-    return 0
+  # One cluster takes a buffer only where its middle lies beyond the diameter from the driver.
+  if {[llength $clusters] == 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink [lindex $clusters 0] {
+      incr sum_x [expr {[lindex $sink 1] - $driver_x}]
+      incr sum_y [expr {[lindex $sink 2] - $driver_y}]
+    }
+    set count [llength [lindex $clusters 0]]
+    if {abs($sum_x) + abs($sum_y) <= $reach * $count} {
+      return 0
+    }
   }
   set count 0
   foreach cluster $clusters {
@@ -83,6 +93,10 @@ proc clock_split_net {net master index} {
     }
     set x [expr {$sum_x / [llength $cluster]}]
     set y [expr {$sum_y / [llength $cluster]}]
+    while {[$block findInst "clkbuf_split_$::clock_split_index"] ne "NULL"} {
+      incr ::clock_split_index
+    }
+    set index $::clock_split_index
     set name "[$net getName]_split$index"
     set buffer [odb::dbInst_create $block $master "clkbuf_split_$index"]
     set buffer_net [odb::dbNet_create $block $name]
@@ -101,7 +115,7 @@ proc clock_split_net {net master index} {
     }
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    incr index
+    incr ::clock_split_index
     incr count
   }
   return $count
@@ -110,15 +124,16 @@ proc clock_split_net {net master index} {
 proc clock_split {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
-  set index 0
+  set ::clock_split_index 0
+  set total 0
   for {set round 0} {$round < $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set nets [clock_split_slow_nets]
     set added 0
     foreach name $nets {
-      incr added [clock_split_net [$block findNet $name] $master [expr {$index + $added}]]
+      incr added [clock_split_net [$block findNet $name] $master]
     }
-    incr index $added
+    incr total $added
     puts "clock_split: round $round, [llength $nets] nets over $::env(CLOCK_SPLIT_SLEW) ps, $added leaf buffers added"
     if {$added == 0} {
       break
@@ -126,5 +141,5 @@ proc clock_split {} {
   }
   estimate_parasitics -placement
   set left [clock_split_slow_nets]
-  puts "clock_split: $index leaf buffers in all, [llength $left] nets left over $::env(CLOCK_SPLIT_SLEW) ps"
+  puts "clock_split: $total leaf buffers in all, [llength $left] nets left over $::env(CLOCK_SPLIT_SLEW) ps: [lsort $left]"
 }
