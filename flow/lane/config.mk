@@ -94,3 +94,7 @@ export SCAN_ENABLE_LEAF_SPAN = 30
 export SCAN_ENABLE_LEAF_BUFFER = BUFx6f_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 12
 export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
+
+# views
+# slew in ps at which the views' setup arcs are written, and the max_transition of every data input
+export VIEW_INPUT_SLEW = 100
