@@ -1,13 +1,12 @@
 PROJECT_DIR := $(CURDIR)
 NUM_CORES ?= 8
-# Each level's database of record. The ECO rounds (make lane-eco, top-eco) write theirs under
-# build/LEVEL_eco. The lane signs off without its round. The top's round on run 18 routed with one
-# violation but read -818.8 ps, against the base's -160.6 ps: after its repair the global route
-# overflowed around the scale merge's capture registers, and nets there took detours. Globally routed
-# again from no wires it read -272.5 ps (runs/2026-12-25-top-run21.rst). So the records are the flow's
-# final databases, and make signoff leaves the rounds out.
+# Each level's database of record. The lane's is the flow's final database. The top's is the timing ECO
+# round on the flow's final database (make top-fix, mk/eco.mk), which repairs the last setup, hold and
+# slew misses on the routed database and routes every signal net again. On run 26 the routed round read
+# -72.9 ps setup at SS and +4.3 ps hold at FF, against the base's -98.7 and -6.9 ps.
 LANE_RECORD = build/lane/results/6_final
-TOP_RECORD = build/top/results/6_final
+TOP_BASE = build/top/results/6_final
+TOP_RECORD = build/top_fix/results/6_final
 # A trial runs in build/LEVEL$(TRIAL), from results copied there (make top-do-3_3_place_gp TRIAL=_b).
 TRIAL ?=
 
@@ -264,7 +263,7 @@ ci:
 # SIGNOFF_JOBS steps run side by side; a top's detailed route needs about 30 GB.
 SIGNOFF_STEPS = build/signoff_steps
 SIGNOFF_JOBS ?= 2
-SIGNOFF_BUILD = lane-final lane-final-views top-final
+SIGNOFF_BUILD = lane-final lane-final-views top-final top-fix
 SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck \
 	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan \
 	top-rev signoff-rev checks-rev handoff
@@ -272,8 +271,9 @@ signoff_stamp = $(addprefix $(SIGNOFF_STEPS)/,$(addsuffix .done,$(1)))
 $(call signoff_stamp,lane-final-views): $(call signoff_stamp,lane-final)
 $(call signoff_stamp,top-final): $(call signoff_stamp,lane-final-views)
 $(call signoff_stamp,signoff-lane lane-scan-shift lane-check-floorplan): $(call signoff_stamp,lane-final)
+$(call signoff_stamp,top-fix): $(call signoff_stamp,top-final)
 $(call signoff_stamp,signoff-top top-scan-shift check-flat-timing check-clock-flat check-slvt check-m7-tracks \
-	top-check-floorplan): $(call signoff_stamp,top-final)
+	top-check-floorplan): $(call signoff_stamp,top-fix)
 $(call signoff_stamp,top-rev): $(call signoff_stamp,signoff-top)
 $(call signoff_stamp,signoff-rev checks-rev handoff): $(call signoff_stamp,top-rev)
 $(call signoff_stamp,signoff-rev): $(call signoff_stamp,signoff-lane)

@@ -93,11 +93,12 @@ else
 endif
 	$(if $(filter 1,$(REV_STOP_BEFORE_ROUTE)),,$(top_rev_finish))
 
-# A timing ECO round on the base by the same script: no pin moved, the base's constraints, every path
-# in scope, written to build/top_fix.
+# The top's closure round, by the same script: no pin moved, the base's constraints, every path in scope,
+# from the flow's final database to build/top_fix. The base has no sign-off extraction of its own, so the
+# round reads the flow's final SPEF, which gave sign-off's slack to 0.1 ps on run 26.
 top-fix:
-	$(MAKE) top-rev REV_TOP_DIR=build/top_fix REV_MOVED_PINS= REV_PORTS= REV_SDC=constraints/sculptor.func.sdc \
-		REV_REPAIR_SCOPE=all
+	$(MAKE) top-rev REV_TOP_DIR=build/top_fix TOP_REV_BASE=$(TOP_BASE) TOP_REV_PARASITICS=$(dir $(TOP_BASE)) \
+		REV_MOVED_PINS= REV_PORTS= REV_SDC=constraints/sculptor.func.sdc REV_REPAIR_SCOPE=all
 
 # odb, DEF, netlist and SPEF from the flow's final report, then the GDS
 define top_rev_finish
