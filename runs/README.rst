@@ -541,6 +541,36 @@ the fix.
      - 0 after the 21st iteration
      - 47,076 cells at synthesis (the flow's count)
      - 2026-12-26-top-run26
+   * - ECO round on run 26, routed (every signal net again, seven threads)
+     - 3681acd (round and route)
+     - GDS
+     - -72.9 routed (own extraction; -14.0 before the route)
+     - -1,862
+     - +4.3 at FF
+     - n/a
+     - 0
+     - 1,012 cells changed (1.48%)
+     - 2026-12-27-top-run27
+   * - top run 27, make's order on the final lane views, tree split
+     - c3fa7ff
+     - GDS, sign-off run
+     - -17.8 at global route after the late repair; -60.9 routed (sign-off)
+     - -482 at global route
+     - -25.8 at FF routed (sign-off); -11.2 at global route
+     - 8 after the last route
+     - 0 after the 41st iteration
+     - 66,646 cells placed
+     - 2026-12-27-top-run27
+   * - top run 28, lane views at a 100 ps input slew
+     - b80ef95
+     - global route (late repair stopped on GRT-0232)
+     - -198.4 after the hold passes
+     - -86,801
+     - -11.2 at global route
+     - n/a (the incremental route gave up)
+     - n/a
+     - 11,585 buffers at placement (run 27 8,934)
+     - 2026-12-27-top-run27
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration
