@@ -56,6 +56,8 @@ with their figures and causes, are listed in `signoff/pending`.
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 27: 571.3 ps insertion, 169.8 ps skew (top registers 401.6 to 571.3 ps, the latest `u_distributor.head_data_q`; lanes 39.2 ps each); run 26: 532.1 and 148.2 ps | `make check-clock-flat`, run 27, c3fa7ff; run 26, 8e4e666 |
+| Clock slew | 60 ps at TT | top run 27: 48.3 ps at the worst register clock pin (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off, run 27, c3fa7ff; run 26, 8e4e666; lane sign-off, e852765 |
+| Port-register skew | 45.45 ps at both levels | top run 27: 87.1 ps at SS, 70.3 ps at TT, 63.3 ps at FF (run 26: 49.8 ps at SS); the lane passes | top sign-off, run 27, c3fa7ff; run 26, 8e4e666; lane sign-off, e852765 |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.34% on VDD and 3.36% on VSS in run 27 (run 26: 3.76%); 3.75% in sum | lane sign-off e852765; top sign-off, run 27, c3fa7ff |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of 823dfa1, lane sign-off db14d50 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 28 of 30 (93.3%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of 823dfa1; lane sign-off e852765 |
