@@ -158,6 +158,15 @@ mended the clock slew, but port skew grew. The worst port register,
 on the north gated branch, which the trunk balance gave four delay buffers
 in this run, and the branch spreads from its median once routed.
 
+Read on the routed top with its SPEF at SS, the mean clock arrival of the
+registers straight on each leaf buffer spreads from 423.8 to 490.7 ps in
+the south-west free branch (49 leaves) and from 402.7 to 458.7 ps in the
+south-east free branch (59 leaves). The 15 split buffers that drive
+registers directly give them 423.7 to 552.2 ps (median 500.2 ps), so the
+split, which mended the slew, put its registers late on their branch.
+Both spreads want a leaf balance on routed estimates, which the flow does
+not have yet.
+
 Own checks on run 27 (``make -k check-flat-timing check-clock-flat
 check-slvt check-m7-tracks TOP_RECORD=build/top_m/results/6_final``, the
 floorplan check through ``make top-script``):
