@@ -186,6 +186,11 @@ floorplan check through ``make top-script``):
    M7 tracks over the die: 6942, taken 2318, free 4624 (66.6%)   m7_tracks: PASS
    check_floorplan top: 0 failed
 
+``make top-scan-shift TOP_SCAN_ODB=build/top_m/results/6_final.odb`` ran in
+74 minutes and passed: 32 chains, 51,517 flops, 74,723 scan_out checks and
+51,517 flop checks with 0 mismatches. (Run 26's had been stopped unfinished
+after 46 minutes.)
+
 The flat worst path is of run 26's class: ``u_scale_merge.scale_data[303]``
 through a BUFx16f loaded with 73.7 fF to lane 0's input hold cell
 ``hold6478`` (532.8 ps), with 125 ps of clock skew against it (launch

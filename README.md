@@ -54,7 +54,7 @@ with their figures and causes, are listed in `signoff/pending`.
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not made on a top of the current RTL; on run 18 (which predates review row S8): 90 `sb_*` pins on the east edge, 42 cells changed (0.06%), its route ended on the base's 2 M5 shorts; lane revision SIGNOFF PASS (29 checks) | revision rounds on run 18, e4541b3 (record 2026-12-26-revision-reroute); lane revision sign-off, a7d7c79 |
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the current RTL (44,212 without buffers and ties) | top sign-off, run 27, c3fa7ff |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
-| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 18 with its lanes: 32 chains, 51,515 flops, 74,661 scan_out and 51,515 flop checks, no mismatch | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 18, 132a39d |
+| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 27 with its lanes: 32 chains, 51,517 flops, longest 1,972, 74,723 scan_out and 51,517 flop checks, no mismatch (74 minutes) | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 27, c3fa7ff |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 27: 571.3 ps insertion, 169.8 ps skew (top registers 401.6 to 571.3 ps, the latest `u_distributor.head_data_q`; lanes 39.2 ps each); run 26: 532.1 and 148.2 ps | `make check-clock-flat`, run 27, c3fa7ff; run 26, 8e4e666 |
 | Clock slew | 60 ps at TT | top run 27: 48.3 ps at the worst register clock pin (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off, run 27, c3fa7ff; run 26, 8e4e666; lane sign-off, e852765 |
 | Port-register skew | 45.45 ps at both levels | top run 27: 87.1 ps at SS, 70.3 ps at TT, 63.3 ps at FF (run 26: 49.8 ps at SS); the lane passes | top sign-off, run 27, c3fa7ff; run 26, 8e4e666; lane sign-off, e852765 |
