@@ -237,6 +237,43 @@ improvement on its base once routed, so the top's database of record is
 now the round on the flow's final database (``make top-fix``, part of
 ``make signoff``, 941f9a6). It does not close setup.
 
+ECO round on run 27, routed
+---------------------------
+
+``make top-fix TOP_BASE=build/top_m/results/6_final`` repaired on run 27's
+final SPEF (1,330 cells, 2.00%: 429 added, 901 resized, 306 moved) to
+-8.1 ps and +3.0 ps, and its route (guides again, 14 threads) ended on 0
+violations in about an hour. On its own extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Database
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS / TNS at FF (ps)
+     - Hold WNS at SS (ps)
+   * - run 27
+     - -60.9 / -18,984
+     - -20.5 / -856 (sign-off: -25.8)
+     - -18.4 (sign-off: -13.2)
+   * - ECO round, before its route
+     - -8.1 / -55
+     - +3.0 / 0
+     - +17.6
+   * - ECO round, routed
+     - -68.9 / -1,621
+     - -7.8 / -77
+     - +10.3
+
+The round takes the failing total down by a factor of twelve and most of
+the hold misses, but its worst path is 8 ps worse than the base's:
+``u_scale_merge.scale_data[304]`` into lane 0 through a BUFx16f loaded
+with 71.6 fF, launched at 547.8 ps on the late north gated branch. The
+route, which lays every signal net again, again took back about 60 ps of
+the repair. The round stays the database of record (941f9a6), and its
+sign-off has not been run.
+
 Lane views at the top's input slew
 ----------------------------------
 

@@ -19,7 +19,7 @@ The design is **not signed off**, and release 1.0 has not been made.
 |---|---|---|
 | `sculptor_lane` | SIGNOFF PASS, 29 checks, setup +6.1 ps, hold +7.3 ps; the same to the last digit when built again at 8e4e666; the lane revision configuration gives SIGNOFF PASS (30 checks) | 2026-12-25-lane-route-margins (e852765), 2026-12-26-top-run26 |
 | `sculptor`, run 27 | built in make's order on the lane's final views and routed with 0 violations; sign-off fails on setup -60.9 ps at SS (1,258 endpoints), hold -25.8 ps at FF, port skew 87.1 ps, 43 slew pins and IR 3.36%; macros, clock slew, LVS, DRC, routing, equivalence and gate-level runs pass | 2026-12-27-top-run27 (c3fa7ff) |
-| `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, -8.1 ps and +3.0 ps before its route (1,330 cells, 2.00%), route not run | 2026-12-27-top-run27 (941f9a6) |
+| `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
 The lane's Liberty views now carry the slew that the top delivers to a
@@ -43,7 +43,7 @@ with their figures and causes, are listed in `signoff/pending`.
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 27 (and of runs 26 and 18) | top sign-off, run 27, c3fa7ff; run 26, 8e4e666 |
 | Top global route | no overflow | run 27: 8 gcells after the last route, -17.8 ps after the late setup repair, and the detailed router ended on 0 violations (2 h 24 min at nine threads, 28.2 GB); run 28: the late setup repair stopped on GRT-0232 (congestion) after -198.4 ps at the hold passes; run 26: 9, -39.5 ps, 0 violations after the 21st iteration | top run 27, c3fa7ff; run 28, b80ef95; run 26, 8e4e666 |
-| Top routed, func | setup and hold >= 0 at SS and FF | run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27 before its route: -8.1 ps and +3.0 ps | top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
+| Top routed, func | setup and hold >= 0 at SS and FF | run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27, routed: -68.9 ps (TNS -1,621 ps against -18,984 ps) and -7.8 ps at FF (-8.1 ps and +3.0 ps before its route) | top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
 | Top LVS | no short, no open | LVS passes on run 27 (and on run 26) | top sign-off, run 27, c3fa7ff; run 26, 8e4e666 |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
