@@ -2,11 +2,11 @@ PROJECT_DIR := $(CURDIR)
 NUM_CORES ?= 8
 # Each level's database of record. The lane's is the flow's final database. The top's is the timing ECO
 # round on the flow's final database (make top-fix, mk/eco.mk), which repairs the last setup, hold and
-# slew misses on the routed database and routes every signal net again. On run 26 the routed round read
-# -72.9 ps setup at SS and +4.3 ps hold at FF, against the base's -98.7 and -6.9 ps.
+# slew misses on the routed database and routes every signal net again. Its folder is named once, in
+# signoff/sculptor.record.toml, which both sign-off configurations of the top include.
 LANE_RECORD = build/lane/results/6_final
 TOP_BASE = build/top/results/6_final
-TOP_RECORD = build/top_fix/results/6_final
+TOP_RECORD := $(shell sed -n 's/^record *= *"\(.*\)"/\1/p' signoff/sculptor.record.toml)/6_final
 # A trial runs in build/LEVEL$(TRIAL), from results copied there (make top-do-3_3_place_gp TRIAL=_b).
 TRIAL ?=
 
@@ -242,7 +242,7 @@ ci-top-early:
 	signoff run signoff/sculptor.toml --early build/top/results/1_2_yosys.v --out build/signoff/top_early
 
 CI_STEPS = ci-signoff-top ci-signoff-lane ci-place lane-check-global-place lane-check-floorplan-bad \
-	ci-lane-views top-synth ci-top-early
+	signoff-verdict-bad ci-lane-views top-synth ci-top-early
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -255,10 +255,12 @@ ci:
 	[ $$failed -eq 0 ]
 
 # whole sign-off, outside CI: both levels to GDS, the command at each level, then the project's own checks
-# Each step leaves a stamp in $(SIGNOFF_STEPS) with its result (pass or fail) and its log, and a step
-# whose stamp is there is not run again, so that a run stopped part way goes on from where it stopped
-# when it is started again on the same build folder. A step runs once its prerequisites have stamps;
-# one whose prerequisite failed fails without running. Every step runs, so one run lists every miss.
+# Each step leaves a stamp in $(SIGNOFF_STEPS) with its result and its log, and a step whose stamp is there
+# is not run again, so that a run stopped part way goes on from where it stopped when it is started again
+# on the same build folder. A sign-off step passes only on SIGNOFF PASS. One that ends on SIGNOFF OPEN,
+# with every miss on the pending list, is stamped open: it is not a pass, but the steps after it run on
+# its database. A step runs once its prerequisites have stamps; one whose prerequisite failed fails
+# without running. Every step runs, so one run lists every miss.
 # The revision's ECO reads the base's sign-off parasitics, so it follows the base's sign-off run.
 # SIGNOFF_JOBS steps run side by side; a top's detailed route needs about 30 GB.
 SIGNOFF_STEPS = build/signoff_steps
@@ -266,7 +268,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_BUILD = lane-final lane-final-views top-final top-fix
 SIGNOFF_CHECKS = signoff-lane signoff-top lane-scan-shift top-scan-shift xcheck \
 	check-flat-timing check-clock-flat check-slvt check-m7-tracks lane-check-floorplan top-check-floorplan \
-	top-rev signoff-rev checks-rev handoff
+	top-rev signoff-lane-rev signoff-top-rev checks-rev handoff
 signoff_stamp = $(addprefix $(SIGNOFF_STEPS)/,$(addsuffix .done,$(1)))
 $(call signoff_stamp,lane-final-views): $(call signoff_stamp,lane-final)
 $(call signoff_stamp,top-final): $(call signoff_stamp,lane-final-views)
@@ -275,36 +277,52 @@ $(call signoff_stamp,top-fix): $(call signoff_stamp,top-final)
 $(call signoff_stamp,signoff-top top-scan-shift check-flat-timing check-clock-flat check-slvt check-m7-tracks \
 	top-check-floorplan): $(call signoff_stamp,top-fix)
 $(call signoff_stamp,top-rev): $(call signoff_stamp,signoff-top)
-$(call signoff_stamp,signoff-rev checks-rev handoff): $(call signoff_stamp,top-rev)
-$(call signoff_stamp,signoff-rev): $(call signoff_stamp,signoff-lane)
+$(call signoff_stamp,signoff-top-rev checks-rev handoff): $(call signoff_stamp,top-rev)
+$(call signoff_stamp,signoff-lane-rev): $(call signoff_stamp,lane-final-views)
+$(call signoff_stamp,signoff-top-rev): $(call signoff_stamp,signoff-lane-rev)
 $(SIGNOFF_STEPS)/%.done:
 	@mkdir -p $(SIGNOFF_STEPS)
-	@blocked=""; for stamp in $^; do grep -q '^pass' $$stamp || blocked="$$blocked $$(basename $$stamp .done)"; done; \
+	@blocked=""; for stamp in $^; do grep -Eq '^(pass|open)' $$stamp || blocked="$$blocked $$(basename $$stamp .done)"; done; \
 	if [ -n "$$blocked" ]; then \
 		echo "fail: prerequisite failed:$$blocked" > $@; \
 	else \
 		echo "signoff: $* started $$(date -u +%FT%TZ)"; \
-		if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS)/$*.log 2>&1; then result=pass; else result=fail; fi; \
+		if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS)/$*.log 2>&1; then result=pass; \
+		elif grep -q '^signoff verdict: OPEN' $(SIGNOFF_STEPS)/$*.log; then result=open; \
+		else result=fail; fi; \
 		echo "$$result $$(date -u +%FT%TZ)" > $@; \
 	fi; \
 	echo "signoff: $* $$(cat $@)"
-.PHONY: signoff signoff-lane signoff-top xcheck $(SIGNOFF_BUILD)
+
+# signoff run also ends with exit 0 on SIGNOFF OPEN, so each sign-off target passes on the verdict that
+# the run's report gives, and on PASS alone
+signoff_verdict = python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1] + "/report.json"))["verdict"]; \
+	print("signoff verdict:", verdict, "in", sys.argv[1]); sys.exit(verdict != "PASS")' $(1)
+TOP_RECORD_DIR = $(patsubst %/,%,$(dir $(TOP_RECORD)))
+.PHONY: signoff signoff-lane signoff-top signoff-verdict-bad xcheck $(SIGNOFF_BUILD)
 signoff-lane:
 	signoff run signoff/sculptor_lane.toml --out build/signoff/sculptor_lane -j $(NUM_CORES)
+	$(call signoff_verdict,build/signoff/sculptor_lane)
 signoff-top:
-	signoff run signoff/sculptor.toml -D top=$(dir $(TOP_RECORD)) --out build/signoff/sculptor -j $(NUM_CORES)
+	signoff run signoff/sculptor.toml -D record=$(TOP_RECORD_DIR) --out build/signoff/sculptor -j $(NUM_CORES)
+	$(call signoff_verdict,build/signoff/sculptor)
+# The verdict must fail on a report whose level is open.
+signoff-verdict-bad:
+	! $(call signoff_verdict,tests/cases/signoff_open)
 xcheck:
 	scripts/xcheck.sh
 signoff:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(call signoff_stamp,$(SIGNOFF_BUILD) $(SIGNOFF_CHECKS))
-	@passed=0; failed=0; failures=""; \
+	@passed=0; open=0; failed=0; opened=""; failures=""; \
 	for step in $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
 		if grep -q '^pass' $(SIGNOFF_STEPS)/$$step.done; then passed=$$((passed + 1)); \
+		elif grep -q '^open' $(SIGNOFF_STEPS)/$$step.done; then open=$$((open + 1)); opened="$$opened $$step"; \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	[ -z "$$opened" ] || echo "signoff: open steps:$$opened"; \
 	[ -z "$$failures" ] || echo "signoff: failed steps:$$failures"; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
+	[ $$open -eq 0 ] && [ $$failed -eq 0 ]
 
 # project checks on the final databases
 # Each prints its figures and ends on one PASS or FAIL line. The default inputs are what the flow's

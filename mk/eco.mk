@@ -147,14 +147,17 @@ check-eco-changes-bad:
 	done
 
 # sign-off of both revisions, the lane's first, since the top's run reads it
-# Other databases are named with the configurations' variables, as in
-# REV_SIGNOFF_ARGS="-D base=/path/to/top/results -D lane=/path/to/lane/results -D views=/path/to/lane/views".
+# The top's revision is held to the database that it is made from. Other databases are named with the
+# configurations' variables, as in REV_SIGNOFF_ARGS="-D lane=/path/to/lane/results -D views=/path/to/lane/views".
 REV_SIGNOFF_ARGS ?=
 REV_LANE_SIGNOFF_ARGS ?=
 signoff-lane-rev:
 	signoff run signoff/sculptor_lane_eco.toml $(REV_LANE_SIGNOFF_ARGS) --out build/signoff/sculptor_lane_eco -j $(REV_THREADS)
+	$(call signoff_verdict,build/signoff/sculptor_lane_eco)
 signoff-top-rev:
-	signoff run signoff/sculptor_eco.toml $(REV_SIGNOFF_ARGS) --out build/signoff/sculptor_eco -j $(REV_THREADS)
+	signoff run signoff/sculptor_eco.toml -D record=$(patsubst %/,%,$(dir $(TOP_REV_BASE))) $(REV_SIGNOFF_ARGS) \
+		--out build/signoff/sculptor_eco -j $(REV_THREADS)
+	$(call signoff_verdict,build/signoff/sculptor_eco)
 signoff-rev:
 	@passed=0; failed=0; failures=""; \
 	for step in signoff-lane-rev signoff-top-rev check-eco-changes; do \

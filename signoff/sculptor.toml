@@ -1,16 +1,14 @@
-include = "signoff/sculptor.limits.toml"
+include = ["signoff/sculptor.limits.toml", "signoff/sculptor.record.toml"]
 design = "designs/sculptor.json"
 patience = 4
 
-# the top's synthesis and its database of record (make signoff-top names the record's folder)
 [vars]
 synthesis = "build/top/results"
-top = "build/top/results"
 
 [files]
 synth = "$synthesis/1_2_yosys.v"
-odb = "$top/6_final.odb"
-gds = "$top/6_final.gds"
+odb = "$record/6_final.odb"
+gds = "$record/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,13 +1,12 @@
-include = "signoff/sculptor.limits.toml"
+include = ["signoff/sculptor.limits.toml", "signoff/sculptor.record.toml"]
 name = "sculptor_eco"
 design = "designs/sculptor.json"
 patience = 4
 
-# The late revision of the top, made by eco/sculptor_eco.tcl on the closed base (make top-rev). Each
-# folder can be pointed elsewhere: signoff run ... -D base=DIR -D lane=DIR.
+# The late revision of the top, made by eco/sculptor_eco.tcl on the base's database of record (make
+# top-rev). Each folder can be pointed elsewhere: signoff run ... -D record=DIR -D lane=DIR.
 [vars]
 synthesis = "build/top/results"
-base = "build/top/results"
 revision = "build/top_rev/results"
 lane = "build/lane/results"
 views = "build/lane/views"
@@ -21,7 +20,7 @@ gds = "$revision/6_final.gds"
 # buffer, clone and swap pins, and the revised floorplan moves the sideband pins. Their new edge and the
 # 4% cell budget are held by the project's own counter (make check-eco-changes).
 [frozen]
-start = "$base/6_final.odb"
+start = "$record/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["sb_*"]
 reason = "the revised floorplan moves the sideband pins from the east end of the south edge to the east edge, beside the sideband registers"

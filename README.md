@@ -130,16 +130,23 @@ make ci
 runs what CI runs (`.ci/run` calls it): the function checks, coverage and
 mutants of both levels, the lane through global placement with its placement
 and chain checks and its early sign-off run, the top's synthesis and its early
-run, the floorplan and chain checks' failing case. `scripts/xcheck.sh` runs
-the four-state check. `make signoff` builds both levels to GDS, with the top's closure ECO round, and runs the
-sign-off command at each level and the project's own checks (scan shift,
-four-state, flat timing, flat clock, SLVT share, free M7 tracks, floorplan),
-then the late revision's ECO, its sign-off runs and changed-cell count, and
-the hand-off views of both revisions; it runs outside CI. Each step leaves
-a stamp with its result and log in `build/signoff_steps`, a step runs once
-the steps it reads have stamps, `SIGNOFF_JOBS` (2) run side by side, and a
-run started again on the same build folder goes on from the steps without
-a stamp (remove a stamp to run that step again).
+run, the floorplan and chain checks' failing case, and the sign-off verdict's
+failing case. `scripts/xcheck.sh` runs the four-state check.
+
+`make signoff` builds both levels to GDS, with the top's closure ECO round,
+and runs the sign-off command at each level and the project's own checks
+(scan shift, four-state, flat timing, flat clock, SLVT share, free M7
+tracks, floorplan), then the late revision's ECO, the sign-off runs of both
+revisions, their own checks and changed-cell count, and the hand-off views
+of both revisions. It runs outside CI. Each step leaves a stamp with its
+result and log in `build/signoff_steps`. A sign-off step passes only when
+its run's report gives SIGNOFF PASS. SIGNOFF OPEN, where every miss has a
+row in `signoff/pending`, is stamped open, which lets the steps after it run
+on its database but is not a pass, so `make signoff` ends in success only
+when every step passes. A step runs once the steps it reads have stamps,
+`SIGNOFF_JOBS` (2) run side by side, and a run started again on the same
+build folder goes on from the steps without a stamp (remove a stamp to run
+that step again).
 
 ## Build
 
@@ -152,7 +159,7 @@ a stamp (remove a stamp to run that step again).
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing with the lane abstract step, and GDS |
 | `make top-lane-abstract` | gives the routed top the lane's final abstract and routes again the nets that reach into it |
 | `make top-congestion-picture`, `top-picture`, `routed-pictures` | congestion, placement and routed pictures under `runs/` |
-| `make top-rev`, `check-eco-changes`, `signoff-rev` | the late revision by ECO on the routed base in `build/top_rev`, its changed-cell count and its sign-off runs |
+| `make top-rev`, `check-eco-changes`, `signoff-lane-rev`, `signoff-top-rev` | the late revision by ECO on the top's database of record in `build/top_rev`, its changed-cell count and the sign-off runs of both revisions |
 | `make eco-sdc` | the revision's SDC, generated from the base's into `eco/` |
 | `make handoff` (`HANDOFF_REVISIONS=base`) | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of each revision and level in `build/handoff` |
 | `TRIAL=_x` | runs a level's flow in `build/LEVEL_x`, from results copied there |
@@ -160,7 +167,7 @@ a stamp (remove a stamp to run that step again).
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's final netlist (`LANE_SCAN_ODB`, `TOP_SCAN_ODB` for others) |
 | `make checks`, `checks-bad` | flat timing, flat clock, SLVT share and free M7 tracks, and their failing cases |
 | `make lane-eco`, `top-eco` | timing ECO round on the level's final database, written as a revision under `build/LEVEL_eco` |
-| `make top-fix` | the top's closure ECO round on the flow's final database (`TOP_BASE`), written to `build/top_fix`, the top's database of record |
+| `make top-fix` | the top's closure ECO round on the flow's final database (`TOP_BASE`), written to `build/top_fix`, the top's database of record, whose folder `signoff/sculptor.record.toml` names for the Makefile and both sign-off configurations of the top |
 | `make signoff` | every level to GDS, then the sign-off command and the own checks |
 
 `build/` is a link to a cache folder and is never committed.
