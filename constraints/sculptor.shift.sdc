@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan shift mode
-# The tester holds scan_en and test_mode high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high for the whole test. scan_en is left free, so that its switch between
+# shift and capture is timed at the shift period into every scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/sculptor.environment.sdc
@@ -35,5 +35,14 @@ set_input_delay {*}$apb_clock -max 4000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# scan_en enters both domains, so it takes its budget on each clock. Each delay times the pin into its
+# own clock's registers. Paired with the other clock's registers, the same pin would fall under the
+# crossing bound of one core period, which no scan_en path has, since the tester drives it from the
+# shift clock of both domains.
+set_input_delay {*}$apb_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 source constraints/sculptor.crossings.sdc

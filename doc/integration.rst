@@ -166,11 +166,16 @@ hand-off SDC keeps the load and leaves the driver to the chip.
      - 4,000
      - 4,000
      - both
-   * - ``scan_en``, ``test_mode``, ``scan_in[30:0]``, ``scan_out[30:0]``
+   * - ``test_mode``, ``scan_in[30:0]``, ``scan_out[30:0]``
      - ``clk``
      - 363.6 (40%)
      - 363.6
      - both
+   * - ``scan_en``
+     - ``clk``, ``pclk``
+     - 4,000 (40% of shift)
+     - 4,000
+     - input
    * - ``scan_in[31]``, ``scan_out[31]``
      - ``pclk``
      - 4,000 (40%)
@@ -178,12 +183,16 @@ hand-off SDC keeps the load and leaves the driver to the chip.
      - both
 
 In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and
-``scan_in`` and ``scan_out`` are timed for hold only, since no flop takes its
-scan input there. ``rst_n`` and ``presetn`` have an input delay of 0 on their
-own clock and a maximum delay of one period of that clock, without a hold
-check. In the shift mode every port gets 4 ns, 40% of the 10 ns shift period,
-on the clock of its own domain. The crossings between ``clk`` and ``pclk``
-are bounded to one core period (909 ps) for setup and have no hold check.
+``scan_in`` and ``scan_out`` are timed for hold only, since no flop takes
+its scan input there. ``scan_en`` is timed in the shift mode, where only
+``test_mode`` is held. It gets 4 ns on each clock into the scan flops and
+clock gates of that clock's domain, at both levels, so the switch between
+shift and capture is checked at the 10 ns shift period. ``rst_n`` and
+``presetn`` have an input delay of 0 on their own clock and a maximum delay
+of one period of that clock, without a hold check. In the shift mode every
+port gets 4 ns, 40% of the 10 ns shift period, on the clock of its own
+domain. The crossings between ``clk`` and ``pclk`` are bounded to one core
+period (909 ps) for setup and have no hold check.
 
 The port delays count from the clock edge at a register near the mean
 clock arrival of its domain, not from the clock pin. The constraints choose
@@ -234,7 +243,7 @@ between the two clocks.
      - 0
      - ``clk`` at 1.1 GHz, ``pclk`` at 100 MHz
    * - ``shift``
-     - 1
+     - 1, 0 for a capture cycle
      - 1
      - ``clk`` and ``pclk`` at 100 MHz
 
@@ -341,17 +350,17 @@ inverse of the bit shifted in.
      - 1
      - 111
 
-In shift mode ``scan_en`` and ``test_mode`` are 1, and ``clk`` and ``pclk``
-both run at 100 MHz. ``scan_en`` also holds every clock gate open. The
-longest chain takes 1,974 shift cycles, 19.7 us at 100 MHz. The limit is
-2,000 flops a chain. The chain lengths follow from the flop count of each
-domain (placed-design check, commit 810b663), while the order within a chain
-follows the placement, and each level's chain report is
-``reports/scan_chains.txt`` in its build folder. The scan shift simulation
-of the routed top with its four lanes (``make top-scan-shift``, run 18,
-commit 132a39d) shifted through all 32 chains and checked 74,661
-``scan_out`` bits and 51,515 flops without a mismatch. The revision changes
-no flop and no chain.
+In shift mode ``test_mode`` is 1, ``scan_en`` is 1 while the chains shift
+and 0 for a capture cycle, and ``clk`` and ``pclk`` both run at 100 MHz.
+``scan_en`` also holds every clock gate open. The longest chain takes 1,974
+shift cycles, 19.7 us at 100 MHz. The limit is 2,000 flops a chain. The
+chain lengths follow from the flop count of each domain (placed-design
+check, commit 810b663), while the order within a chain follows the
+placement, and each level's chain report is ``reports/scan_chains.txt`` in
+its build folder. The scan shift simulation of the routed top with its four
+lanes (``make top-scan-shift``, run 18, commit 132a39d) shifted through all
+32 chains and checked 74,661 ``scan_out`` bits and 51,515 flops without a
+mismatch. The revision changes no flop and no chain.
 
 Power and grid
 --------------
