@@ -10,7 +10,10 @@ ports is given here.
 All ``clk`` ports are sampled on the rising edge of ``clk``, and all ``apb_``
 ports on the rising edge of ``pclk``. A transfer on a valid/ready port takes
 place at a rising edge where both valid and ready are high. A source must not
-withdraw valid or change its data while valid is high and ready is low.
+withdraw valid or change its data while valid is high and ready is low, except
+that a source may withdraw ``ing_valid`` or change its beat once ``rst_n`` is
+low. Figures in ``pclk`` cycles hold at the nominal clocks, at any phase
+between them.
 
 Top-level ports
 ---------------
@@ -161,9 +164,9 @@ column 8(b mod 4)+j.
 The block counts beats. The 128th accepted beat after reset, and every 128th
 beat after it, ends a tile, whatever ``ing_last`` says. The kind of a tile is
 ``ing_kind`` of its first beat. A beat whose ``ing_kind`` differs from that,
-and a tile whose ``ing_last`` is not high on exactly its 128th beat, set the
-format event (``STATUS.FORMAT``); the tile is processed as its first beat's
-kind and as 128 beats.
+and a tile in which ``ing_last`` is high on any beat but its 128th, or low on
+its 128th, set the format event (``STATUS.FORMAT``); the tile is processed as
+its first beat's kind and as 128 beats.
 
 ``ing_ready`` is driven from a register. It is low:
 
@@ -184,8 +187,9 @@ Array feed
 Each tile yields 112 words: planes 0 to 6 in order, and in each plane words 0
 to 15 in order. Tiles leave in the order in which they arrived.
 ``feed_kind``, ``feed_plane``, ``feed_word`` and ``feed_last`` qualify the
-word on ``feed_data``. They read 0 after a core reset until the first word,
-while ``feed_data`` is undefined until then.
+word on ``feed_data``. They read 0 after a core reset until the first word
+and hold the last word's values while ``feed_valid`` is low. ``feed_data`` is
+undefined until the first word.
 
 Word w of plane p holds line 2w in bits 255 to 0 and line 2w+1 in bits 511 to
 256. A line is 32 bytes, byte n in bits 8n+7 to 8n of the line. For an A tile
@@ -194,9 +198,10 @@ line holds K index 4m+j (j = 0 to 3, m = 0 to 7), where K is the column of an
 A tile and the row of a B tile. Each byte is one signed INT8 slice digit in
 two's complement.
 
-In steady state the feed can give one word a cycle. ``feed_ready`` may be low
-for any number of cycles; nothing is lost, and ingress slows down once the
-internal buffers are full.
+Once a tile's bank buffer is complete, its 112 words leave on consecutive
+cycles while ``feed_ready`` is high. ``feed_ready`` may be low for any number
+of cycles; nothing is lost, and ingress slows down once the internal buffers
+are full.
 
 Sideband
 --------
@@ -204,10 +209,12 @@ Sideband
 Each tile yields four beats on ``sb_``, in tile order. Beat k carries scales
 8k to 8k+7, scale i of the beat in bits 11i+10 to 11i. For an A tile scale r
 is the scale of row r, and for a B tile scale c is the scale of column c. A
-scale is an 11-bit biased exponent as defined in the plan. The sideband runs
-ahead of the feed and is never held back by it. ``sb_ready`` may be low for
-any number of cycles; no scale is lost, because ingress admits a tile only
-when the scale queue has a slot for it (four tiles).
+scale is an 11-bit biased exponent as defined in the plan. The sideband waits
+only for a tile's beats to reach the lanes, never for feed words, so with
+``sb_ready`` high a tile's last scale beat leaves before its first feed word.
+``sb_ready`` may be low for any number of cycles; no scale is lost, because
+ingress admits a tile only when the scale queue has a slot for it (four
+tiles).
 
 APB
 ---
@@ -235,11 +242,12 @@ register completes with ``apb_pslverr`` high and changes nothing.
        the tile counters count. Other bits read 0 and ignore writes.
    * - 0x004
      - ``STATUS``
-     - 0x0
+     - 0x4
      - Bit 0 ``SPECIAL`` (W1C): an element with exponent field 2047 was
        seen. Bit 1 ``FORMAT`` (W1C): a tile broke the ingress format. Bit 2
-       ``CONFIG_BUSY`` (RO): a configuration transfer to the core is pending
-       or in progress. Other bits read 0.
+       ``CONFIG_BUSY`` (RO): 1 from a ``CTRL`` write and from either reset
+       until the configuration handshake that follows has ended. Once it
+       reads 0 the core acts on ``CTRL``. Other bits read 0.
    * - 0x008
      - ``TILES_IN``
      - 0x0
@@ -250,17 +258,21 @@ register completes with ``apb_pslverr`` high and changes nothing.
      - RO. Tiles whose last feed word was taken, modulo 2^32.
 
 ``CTRL`` lives in the ``pclk`` domain and is copied to the core by the
-configuration handshake (plan, Clocks and resets). After a write to ``CTRL``,
-``STATUS.CONFIG_BUSY`` reads 1 until the core holds the written value; from
-then on the core acts on it. ``ENABLE`` is sampled by the core before the
-first beat of each tile, and ``COUNT_ENABLE`` takes effect in the cycle in
-which the core receives it.
+configuration handshake (plan, Clocks and resets). ``STATUS.CONFIG_BUSY``
+reads 0 within 16 ``pclk`` cycles of the last ``CTRL`` write or reset release,
+whichever is later. ``ENABLE`` is sampled by the core before the first beat of
+each tile, and ``COUNT_ENABLE`` takes effect in the cycle in which the core
+receives it.
 
 ``STATUS.SPECIAL``, ``STATUS.FORMAT``, ``TILES_IN`` and ``TILES_OUT`` are
 copies of the core's events and counters, carried by the status handshake. A
-core event or count is visible on APB within 16 ``pclk`` cycles. Writing 1 to
-a W1C bit clears it. When an event arrives in the same ``pclk`` cycle as the
-write that clears its bit, the bit stays set.
+core event or count is visible on APB within 16 ``pclk`` cycles, counted to
+the end of a read's access phase from the ``clk`` edge that accepts the beat
+(``TILES_IN``, ``FORMAT``) or takes the word (``TILES_OUT``). For ``SPECIAL``
+the cycles count from the first scale beat or feed word of its tile that is
+offered, and across a ``presetn`` from its release. Writing 1 to a W1C bit
+clears it. When an event arrives in the same ``pclk`` cycle as the write that
+clears its bit, the bit stays set.
 
 Resets
 ------
@@ -272,10 +284,13 @@ ready and credit registers of the core (``ing_ready``, the top's credit
 counters for the lanes) are cleared at edge k+2, and the rest of the core logic is reset from edge
 k+3. A beat accepted up to edge k+2 is discarded with the rest of the core's
 contents. On release, with rst_n sampled high first at edge r, the core logic
-runs from edge r+3 and ``ing_ready`` cannot rise before edge r+3. The lanes
-are reset by a register of the top and follow the top's logic one cycle late.
-``feed_valid`` and ``sb_valid`` are low from edge k+3; a word or beat taken
-up to edge k+3 belongs to the discarded tiles. The block counts ingress beats
+runs from edge r+3. ``ing_ready`` cannot rise before edge r+3, and it rises
+within 16 ``pclk`` cycles of the release unless the APB side is in reset. The
+lanes are reset by a register of the top and follow the top's logic one cycle
+late.
+``feed_valid`` and ``sb_valid`` are low from edge k+3. A word or beat taken
+up to edge k+3 belongs to the discarded tiles and is the word or beat that the
+block would have sent without the reset. The block counts ingress beats
 from the end of reset, so a source restarts at a tile boundary after a core
 reset.
 ``presetn`` acts the same way on the ``pclk`` side and ``apb_pready``.
@@ -310,8 +325,9 @@ Minimum reset length: ``rst_n`` must stay low for at least 4 ``pclk``
 periods and at least 8 ``clk`` periods (45 ``clk`` cycles at the nominal
 clocks); ``presetn`` for at least 4 ``pclk`` periods. Both clocks must run
 during a reset. No port accepts a transfer while the logic behind it is in
-reset: an APB access in progress during ``presetn`` completes only after the
-release, on the reset register values.
+reset. An APB access in progress during ``presetn`` completes only after the
+release, on the reset register values: a read returns the reset values and a
+write takes effect on them.
 
 Requests that meet
 ------------------

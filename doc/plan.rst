@@ -347,19 +347,22 @@ among them, so that a gated register comes one gate delay after the local
 tree, and the gate's enable is timed against nearly the same clock as its
 registers. ICGx4 has the clock and enable pin loads of the ICGx1 that
 synthesis maps, and drives its cluster within the clock slew limit. The
-trunk's buffers, the local trees' buffers, the gates and the banks' clock
-buffers are SLVT: with RVT, the south strip's gated registers came 641 ps
-after ``clk`` at the tree stage (run 15's first tree), over the budget below.
+trunk's buffers (BUFx16f, and BUFx12 at its leaves), the local trees' buffers
+(BUFx8, BUFx12 and BUFx16f), the gate clones and the banks' clock buffers
+(BUFx12) are SLVT, because with RVT the south strip's gated registers came
+641 ps after ``clk`` at the tree stage (run 15's first tree), over the budget
+below.
 
 The top's registers are balanced to the lanes' registers, not to the lane
 pin. A lane register is reached at the lane pin's arrival plus the lane's
-internal latency, taken from the lane's timing view. After the tree is built,
-each leaf buffer whose registers arrive more than half a delay step ahead of
-the 90th percentile of its branch gets up to two delay buffers in front of
-it, since the tree builder leaves the leaves of one branch 30 to 60 ps apart
-at SS. Delay buffers are then put in front of the trunk buffers of the
-earliest branch until the median of every branch lies within 20 ps of the
-latest one.
+internal latency, taken from the lane's timing view. The leaf buffers of one
+branch get no delay buffers and stay as the tree builder leaves them, 30 to
+60 ps apart at SS, because delay buffers chosen on placement estimates
+widened the branches once routed. After the tree is built, delay buffers
+(BUFx4, about 34 ps each) are put in front of the trunk buffers of the
+earliest branch, in up to 24 rounds, until the median of every branch lies
+within 29 ps of the latest one. A branch takes a buffer only where it then
+ends at most 5 ps after the latest branch.
 
 The budget splits the flat targets of 595 ps of insertion and 100 ps of
 skew as follows.
@@ -489,7 +492,7 @@ two groups), and is 64 um tall so that rows above and below the 33.6 um banks
 hold them. With 11.88 um channels the die is 296 um tall, and 1.5:1 makes it
 444 um wide, which leaves bands of about 48 um at both ends. After global
 placement the merge's registers and the logic that its capture registers
-drive are moved into a box 100 um wide at the middle of the north strip,
+drive are moved into a box 160 um wide at the middle of the north strip,
 keeping their order in x and in y, so that the four-way maximum is short and
 the cycle before capture carries the wire from the lanes. The maximum compares
 the six lane pairs at once and selects the winner one-hot, so that the cycle
@@ -565,7 +568,9 @@ combinationally, and every top-level output leaves from a register.
    * - Scan shift
      - 100 MHz, scan ports 40% of the period
 
-Flops and clock buffers are RVT; LVT and SLVT cells serve only timing repair.
+Flops are RVT. The top's clock buffers and gates are SLVT and its clock delay
+buffers RVT (see Clock distribution), and the lane's clock cells are RVT.
+Other LVT and SLVT cells come only from timing repair.
 The late revision raises the ingress input delay to 500 ps and the feed output
 delay to 455 ps and moves the sideband to the east edge. The base is built for
 it: the ingress and feed registers sit at their pins with at least 100 ps of
