@@ -238,11 +238,13 @@ ci-signoff-lane:
 	signoff run signoff/sculptor_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane -j 8
 ci-lane-views:
 	test -e build/lane/views/sculptor_lane_SS.lib || $(MAKE) lane-views LANE_VIEW_ODB=$(LANE_GLOBAL_PLACE)
+# The top's early run reads its floorplan, where the scan flops are swapped in, so that the shift mode's
+# paths from scan_en into both clock domains exist.
 ci-top-early:
-	signoff run signoff/sculptor.toml --early build/top/results/1_2_yosys.v --out build/signoff/top_early
+	signoff run signoff/sculptor.toml --early build/top/results/2_floorplan.odb --out build/signoff/top_early
 
 CI_STEPS = ci-signoff-top ci-signoff-lane ci-place lane-check-global-place lane-check-floorplan-bad \
-	signoff-verdict-bad ci-lane-views top-synth ci-top-early
+	signoff-verdict-bad ci-lane-views top-floorplan ci-top-early
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

@@ -36,13 +36,15 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# scan_en enters both domains, so it takes its budget on each clock. Each delay times the pin into its
-# own clock's registers. Paired with the other clock's registers, the same pin would fall under the
-# crossing bound of one core period, which no scan_en path has, since the tester drives it from the
-# shift clock of both domains.
+# scan_en enters both domains, so it takes its budget on each clock and is timed into each domain's
+# registers, hold included, on that domain's own delay. Paired with the other domain's registers, the
+# pin would fall under the crossing bound of one core period, although the tester drives it at the
+# shift period, so those pairings are bounded by one shift period instead. The pins into pclk
+# registers are the scan flops' SE, which exist from the floorplan on.
 set_input_delay {*}$apb_clock -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set shift_period [get_property [get_clocks clk] period]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 source constraints/sculptor.crossings.sdc

@@ -129,9 +129,10 @@ make ci
 
 runs what CI runs (`.ci/run` calls it): the function checks, coverage and
 mutants of both levels, the lane through global placement with its placement
-and chain checks and its early sign-off run, the top's synthesis and its early
-run, the floorplan and chain checks' failing case, and the sign-off verdict's
-failing case. `scripts/xcheck.sh` runs the four-state check.
+and chain checks and its early sign-off run, the top's synthesis and floorplan
+and its early run on the floorplan, the floorplan and chain checks' failing
+case, and the sign-off verdict's failing case. `scripts/xcheck.sh` runs the
+four-state check.
 
 `make signoff` builds both levels to GDS, with the top's closure ECO round,
 and runs the sign-off command at each level and the project's own checks
