@@ -18,7 +18,10 @@ TOP_RTL ?= rtl/sculptor_pkg.sv rtl/sculptor_clock_gate.sv $(filter-out $(LANE_RT
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own rules are serial: a step's SDC is written beside its database and has no rule of its
+# own, so under make -j a fresh build stops on "No rule to make target .../2_1_floorplan.sdc". Every flow
+# call therefore runs with -j1, also inside make signoff's parallel steps.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(PROJECT_DIR)/build/$(1)$(TRIAL) \
 	RESULTS_DIR=$(PROJECT_DIR)/build/$(1)$(TRIAL)/results \
