@@ -22,13 +22,13 @@ sculptor_lane,cell_area_um2,6277.56
 sculptor_lane,core_area_um2,12875.8
 sculptor_lane,die_area_um2,13411.1
 sculptor_lane,excepted_endpoints,0
-sculptor_lane,exceptions,4
+sculptor_lane,exceptions,3
 sculptor_lane,hold_slack_ns,0.007345
 sculptor_lane,period_ns,0.909
 sculptor_lane,power_mw,27.3283
 sculptor_lane,setup_slack_ns,0.006079
 sculptor_lane,synth_cells,31662
-sculptor_lane,timed_endpoints,40976
+sculptor_lane,timed_endpoints,51053
 sculptor_lane,wire_length_um,252135
 sculptor_lane_eco,bench_cycles_per_tile,128
 sculptor_lane_eco,bench_cycles_per_tile_a,128
