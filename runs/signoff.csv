@@ -37,11 +37,11 @@ sculptor_lane_eco,cell_area_um2,6277.56
 sculptor_lane_eco,core_area_um2,12875.8
 sculptor_lane_eco,die_area_um2,13411.1
 sculptor_lane_eco,excepted_endpoints,0
-sculptor_lane_eco,exceptions,4
+sculptor_lane_eco,exceptions,3
 sculptor_lane_eco,hold_slack_ns,0.007345
 sculptor_lane_eco,period_ns,0.909
 sculptor_lane_eco,power_mw,27.3283
 sculptor_lane_eco,setup_slack_ns,0.006079
 sculptor_lane_eco,synth_cells,31662
-sculptor_lane_eco,timed_endpoints,40976
+sculptor_lane_eco,timed_endpoints,51053
 sculptor_lane_eco,wire_length_um,252135
