@@ -91,7 +91,7 @@ foreach inst [lsort -unique $clock_drivers] {
 # resizer gets a fresh global route for its estimates. Wires stay as they are.
 remove_fillers
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-global_route -start_incremental -allow_congestion
+global_route -start_incremental
 set cells_before [cell_snapshot $block]
 
 set_dont_use $::env(DONT_USE_CELLS)

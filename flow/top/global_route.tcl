@@ -28,7 +28,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
-log_cmd global_route -start_incremental -allow_congestion
+log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -38,7 +38,7 @@ log_cmd estimate_parasitics -global_routing
 # gain after the first few hundred (run 13), so it works on the worst share alone here.
 set ::env(TNS_END_PERCENT) $::env(GLOBAL_ROUTE_TNS_END_PERCENT)
 repair_timing_helper -setup
-log_cmd global_route -start_incremental -allow_congestion
+log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -10,10 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set ::env(TNS_END_PERCENT) $::env(GLOBAL_ROUTE_TNS_END_PERCENT)
 
-# Every global_route call sets the congestion rule again, so the start of the incremental route carries
-# -allow_congestion too. Without it the repair's own route updates stopped with GRT-0232 on the gcells
-# that the full route had left over (run 28).
-log_cmd global_route -start_incremental -allow_congestion
+log_cmd global_route -start_incremental
 repair_timing_helper -setup
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \
