@@ -571,6 +571,26 @@ the fix.
      - n/a
      - 11,585 buffers at placement (run 27 8,934)
      - 2026-12-27-top-run27
+   * - lane built again on a new machine (eight threads), signed off in make signoff with the shift mode timing scan_en
+     - fd63c16
+     - GDS, SIGNOFF PASS
+     - +6.1 at SS (shift: +3,662.8)
+     - 0
+     - +7.3 at FF
+     - n/a
+     - 0
+     - 6,277.6
+     - 2026-12-27-signoff-gate
+   * - top run 29, make signoff from synthesis (the flow of run 28, incremental starts with -allow_congestion)
+     - fd63c16
+     - global route (late repair stopped on GRT-0229)
+     - -198.4 after the hold passes
+     - -86,801
+     - -11.2 at global route
+     - 150 gcells after the hold passes
+     - n/a
+     - n/a
+     - 2026-12-27-signoff-gate
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

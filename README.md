@@ -17,19 +17,21 @@ The design is **not signed off**, and release 1.0 has not been made.
 
 | Level | State | Record |
 |---|---|---|
-| `sculptor_lane` | SIGNOFF PASS, 29 checks, setup +6.1 ps, hold +7.3 ps; the same to the last digit when built again at 8e4e666; the lane revision configuration gives SIGNOFF PASS (30 checks) | 2026-12-25-lane-route-margins (e852765), 2026-12-26-top-run26 |
+| `sculptor_lane` | SIGNOFF PASS, 29 checks, setup +6.1 ps at SS, hold +7.3 ps at FF, built again on a new machine to the same figures; the shift mode times `scan_en` (+3.95 ns); the lane revision configuration gives SIGNOFF PASS | 2026-12-27-signoff-gate (426eab1) |
 | `sculptor`, run 27 | built in make's order on the lane's final views and routed with 0 violations; sign-off fails on setup -60.9 ps at SS (1,258 endpoints), hold -25.8 ps at FF, port skew 87.1 ps, 43 slew pins and IR 3.36%; macros, clock slew, LVS, DRC, routing, equivalence and gate-level runs pass | 2026-12-27-top-run27 (c3fa7ff) |
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
+| `sculptor`, run 29 | `make signoff` from synthesis on the current flow and views: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229), so no top step after it ran | 2026-12-27-signoff-gate (fd63c16) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
-The lane's Liberty views now carry the slew that the top delivers to a
-lane input (b80ef95). The views written with an ideal edge had priced a
-732 ps edge at a lane's input hold cell at nothing, so the top timed on
-them read 254 ps better than flat on one path. A top on the new views (run
-28) read -198.4 ps after its hold passes at global route, its worst path
-the bank writer's FIFO head against 76 ps of clock skew, and its late
-setup repair stopped on congestion, so it is not routed. The open items,
-with their figures and causes, are listed in `signoff/pending`.
+The sign-off of run 27 was made when a sign-off step passed on SIGNOFF OPEN
+and the pending rows excused whole checks. Both are changed: a step passes
+on SIGNOFF PASS alone, and each pending row names the items that fail.
+
+The lane's Liberty views carry the slew that the top delivers to a lane
+input (b80ef95). Tops on them (runs 28 and 29) reach global route but stop
+in its late setup repair on congestion, after -198.4 ps at the hold passes,
+so the top is not routed on the current flow. The open items, with their
+figures and causes, are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -38,11 +40,12 @@ with their figures and causes, are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 27: -5.4 ps (TNS -29 ps) after legalization; run 28 (new lane views): -6.8 ps (TNS -107 ps); run 26: -6.0 ps (ideal clocks, estimates) | top run 27, c3fa7ff; run 28, b80ef95; run 26, 8e4e666 |
-| Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS; the same to the last digit when built again at eight threads | lane sign-off, e852765; lane rebuilt, 8e4e666 (record 2026-12-26-top-run26) |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 27: -5.4 ps (TNS -29 ps) after legalization; runs 28 and 29 (new lane views): -6.8 ps (TNS -107 ps), the same to the last digit; run 26: -6.0 ps (ideal clocks, estimates) | top run 27, c3fa7ff; run 28, b80ef95; run 29, fd63c16; run 26, 8e4e666 |
+| Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS; the same to the last digit when built again on two later machines | lane sign-off in `make signoff`, 426eab1 (record 2026-12-27-signoff-gate); lane sign-off, e852765 |
+| Lane routed, shift | setup and hold >= 0 at SS and FF | setup +3.66 ns at SS (`scan_en` +3.95 ns into a clock gate's SE), hold +16.4 ps at SS and +7.3 ps at FF | lane sign-off in `make signoff`, 426eab1 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 27 (and of runs 26 and 18) | top sign-off, run 27, c3fa7ff; run 26, 8e4e666 |
-| Top global route | no overflow | run 27: 8 gcells after the last route, -17.8 ps after the late setup repair, and the detailed router ended on 0 violations (2 h 24 min at nine threads, 28.2 GB); run 28: the late setup repair stopped on GRT-0232 (congestion) after -198.4 ps at the hold passes; run 26: 9, -39.5 ps, 0 violations after the 21st iteration | top run 27, c3fa7ff; run 28, b80ef95; run 26, 8e4e666 |
+| Top global route | no overflow | run 29: 150 gcells after the hold passes' route, and the late setup repair stopped on GRT-0229 (an edge usage of 65535); run 27: 8 gcells after the last route, -17.8 ps after the late setup repair, and the detailed router ended on 0 violations (2 h 24 min at nine threads, 28.2 GB); run 28: the late setup repair stopped on GRT-0232 (congestion) after -198.4 ps at the hold passes; run 26: 9, -39.5 ps, 0 violations after the 21st iteration | top run 29, fd63c16; run 27, c3fa7ff; run 28, b80ef95; run 26, 8e4e666 |
 | Top routed, func | setup and hold >= 0 at SS and FF | run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27, routed: -68.9 ps (TNS -1,621 ps against -18,984 ps) and -7.8 ps at FF (-8.1 ps and +3.0 ps before its route) | top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
 | Top LVS | no short, no open | LVS passes on run 27 (and on run 26) | top sign-off, run 27, c3fa7ff; run 26, 8e4e666 |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
@@ -88,15 +91,18 @@ ECO round that improves on its base once routed (run 26: -98.7 to
 
 Open: the top's setup, hold, port skew, slew pins and IR drop at
 sign-off, and the flat skew and flat timing (`signoff/pending`, with
-figures and causes); a top on the current lane views (run 28 stopped at
-global route); the closure round routed on a make's-order top; the
-surviving mutants (argued equivalent or unreachable in the review table);
-the late revision on a top of the current RTL, with its sign-off, own
-checks and views; and a clean `make signoff` run, which has not been made.
+figures and causes); a top on the current lane views (runs 28 and 29
+stopped at global route), and with it the top's sign-off under the
+item-keyed pending rows, with `scan_en` timed in its shift mode; the
+closure round routed on a make's-order top; the surviving mutants (argued
+equivalent or unreachable in the review table); the late revision on a top
+of the current RTL, with its sign-off, own checks and views; and a
+`make signoff` run that passes. The one started from an empty build folder
+(run 29) passed its lane steps and failed at the top's global route.
 
 ## Release
 
-Release 1.0 has not been made. No clean `make signoff` run has been made.
+Release 1.0 has not been made. No `make signoff` run has passed.
 The base's hand-off views were last built from top run 18 (record
 2026-12-26-handoff, 5cf8149), which predates review row S8, so they are not
 views of the current RTL.
