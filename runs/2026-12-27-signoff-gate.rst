@@ -152,6 +152,17 @@ and ``bank_write_data[725]``. The top is therefore not routed on the
 current views, no top sign-off ran under the new gate and the new pending
 keys, and the steps after ``top-final`` did not run.
 
+The congestion report of the hold passes' route
+(``reports/congestion_hold.rpt``) lists 125 overflowed gcell edges, every
+one in the north strip between y 200 and 280 um: 54 at x 280 to 320 um and
+44 at x 120 to 160 um, the two ends of the 160 um merge box, 21 at x 160 to
+200 um above its west end, and 6 elsewhere. The nets named there are lane inputs (``in_data``, ``in_row``),
+the distributor's lane registers and buffers of the repair. That is where
+the next attempt on the top must free tracks.
+
+The lane revision's second sign-off gives SIGNOFF PASS with 30 checks.
+
 Not done: the top's route, closure round and sign-off, the top's own
 checks, the revision and the hand-off views, all of which follow
-``top-final``. The lane revision's second sign-off is given below.
+``top-final``. The new pending keys and the top's ``scan_en`` timing have
+not yet met a top sign-off.

@@ -17,7 +17,7 @@ The design is **not signed off**, and release 1.0 has not been made.
 
 | Level | State | Record |
 |---|---|---|
-| `sculptor_lane` | SIGNOFF PASS, 29 checks, setup +6.1 ps at SS, hold +7.3 ps at FF, built again on a new machine to the same figures; the shift mode times `scan_en` (+3.95 ns); the lane revision configuration gives SIGNOFF PASS | 2026-12-27-signoff-gate (426eab1) |
+| `sculptor_lane` | SIGNOFF PASS, 29 checks, setup +6.1 ps at SS, hold +7.3 ps at FF, built again on a new machine to the same figures; the shift mode times `scan_en` (+3.95 ns); the lane revision configuration gives SIGNOFF PASS (30 checks) | 2026-12-27-signoff-gate (426eab1) |
 | `sculptor`, run 27 | built in make's order on the lane's final views and routed with 0 violations; sign-off fails on setup -60.9 ps at SS (1,258 endpoints), hold -25.8 ps at FF, port skew 87.1 ps, 43 slew pins and IR 3.36%; macros, clock slew, LVS, DRC, routing, equivalence and gate-level runs pass | 2026-12-27-top-run27 (c3fa7ff) |
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
 | `sculptor`, run 29 | `make signoff` from synthesis on the current flow and views: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229), so no top step after it ran | 2026-12-27-signoff-gate (fd63c16) |
