@@ -25,6 +25,10 @@ split into its two runs, so that each stamp holds one verdict.
 
    signoff verdict: OPEN in tests/cases/signoff_open
 
+A step that ran the verdict on the same report through the stamp rule (a
+target added for the trial from a makefile outside the tree) was stamped
+``open``, not ``pass``.
+
 Open items by item
 ------------------
 
