@@ -568,9 +568,10 @@ combinationally, and every top-level output leaves from a register.
    * - Scan shift
      - 100 MHz, scan ports 40% of the period
 
-Flops are RVT. The top's clock buffers and gates are SLVT and its clock delay
-buffers RVT (see Clock distribution), and the lane's clock cells are RVT.
-Other LVT and SLVT cells come only from timing repair.
+Flops are RVT as synthesized and scan-swapped. The top's clock buffers and
+gates are SLVT and its clock delay buffers RVT (see Clock distribution), and
+the lane's clock cells are RVT. Other LVT and SLVT cells, flops included,
+come only from timing repair.
 The late revision raises the ingress input delay to 500 ps and the feed output
 delay to 455 ps and moves the sideband to the east edge. The base is built for
 it: the ingress and feed registers sit at their pins with at least 100 ps of
