@@ -23,9 +23,9 @@ The design is **not signed off**, and release 1.0 has not been made.
 | `sculptor`, run 29 | `make signoff` from synthesis on the current flow and views: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229), so no top step after it ran | 2026-12-27-signoff-gate (fd63c16) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
-The sign-off of run 27 was made when a sign-off step passed on SIGNOFF OPEN
-and the pending rows excused whole checks. Both are changed: a step passes
-on SIGNOFF PASS alone, and each pending row names the items that fail.
+A sign-off step passes on SIGNOFF PASS alone, and each pending row names
+the items that fail. Run 27's sign-off predates both rules, and no top has
+been signed off under them.
 
 The lane's Liberty views carry the slew that the top delivers to a lane
 input (b80ef95). Tops on them (runs 28 and 29) reach global route but stop
