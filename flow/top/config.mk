@@ -59,6 +59,9 @@ export MERGE_REGION_CELLS = u_scale_merge.*
 # it stays where the placer puts it. In the box it read -207 ps after repair at global route (run 13).
 export MERGE_REGION_EXCLUDE = u_scale_merge.g_capture*.rs_* u_scale_merge.g_capture*.u_rs_gate* u_scale_merge.rs_*
 export MERGE_CONE_SOURCES = u_scale_merge.g_capture*pmax_lane_q*
+# No cell stands in the top CHANNEL_MOUTH um of a channel between lanes (flow/top/channel_rows.tcl).
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/top/channel_rows.tcl
+export CHANNEL_MOUTH = 40
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
