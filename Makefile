@@ -77,11 +77,38 @@ top-cts: $(KIT_COPIES)
 	$(call orfs,top) cts
 # The top's global route is the project's own step (flow/top/global_route.tcl), then the flow's
 # detailed route and finish.
+# The flow's do- rules run whenever they are called, and the two routes take about an hour and two
+# hours. Each of them therefore runs again only when the content of its inputs or its flow call has
+# changed: a digest of both is written beside its database once it has been made, and the step is
+# skipped while the digest matches (make top-grt-digest prints it).
+TOP_RESULTS = build/top$(TRIAL)/results
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/top/config.mk flow/top/global_route.tcl \
+	flow/top/pre_global_route.tcl flow/top/late_setup.tcl flow/common/scan_hold.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide flow/top/config.mk \
+	flow/top/lane_abstract.tcl $(LANE_VIEW_DIR)/sculptor_lane.lef
+content_digest = { echo '$(call orfs,top)'; cat $(1); } | sha1sum | cut -c1-40
+# content_step, name, inputs, database, command
+define content_step
+	@for input in $(2); do [ -e $$input ] || { echo "$(1): input $$input missing"; exit 1; }; done; \
+	digest=$$($(call content_digest,$(2))); \
+	if [ -e $(3) ] && [ "$$(cat $(3).inputs 2>/dev/null)" = "$$digest" ]; then \
+		echo "$(1): $(3) kept, its inputs are unchanged"; \
+	else \
+		rm -f $(3).inputs; \
+		$(4) && echo $$digest > $(3).inputs; \
+	fi
+endef
 top-grt: top-cts
-	$(MAKE) top-do-grt
+	$(call content_step,top-grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,$(MAKE) top-do-grt)
+top-grt-digest:
+	@$(call content_digest,$(TOP_GRT_INPUTS))
 top-do-grt: $(KIT_COPIES)
 	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 top-route: top-grt
+	$(call content_step,top-route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,$(MAKE) top-do-route)
+top-route-digest:
+	@$(call content_digest,$(TOP_ROUTE_INPUTS))
+top-do-route: $(KIT_COPIES)
 	$(call orfs,top) do-5_2_route
 	$(MAKE) top-lane-abstract
 	$(call orfs,top) do-5_3_fillcell do-5_route do-5_route.sdc
