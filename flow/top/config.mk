@@ -104,6 +104,7 @@ export LOAD_REGISTER_FAR = 50
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/top/post_detail_place.tcl
+export PLACE_REPAIR_ROUNDS = 2
 export PLACE_DENSITY = 0.60
 # The placer's timing-driven rounds size and buffer the design and, by default, keep those changes. On
 # the final lane views the second round kept 6,412 new buffers at 19% overflow, and the half-perimeter
