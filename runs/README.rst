@@ -591,6 +591,26 @@ the fix.
      - n/a
      - n/a
      - 2026-12-27-signoff-gate
+   * - top run 30, channel mouths without rows, from run 29's synthesis (ten threads)
+     - 4b3b27a (flow of 63e2741)
+     - GDS, sign-off of the flow's database (before the closure round)
+     - -67.8 at placement; -20.9 at global route after the late repair; -62.0 routed (sign-off)
+     - -238 at global route
+     - -16.6 at FF routed (sign-off); -8.1 at global route
+     - 0 after every route
+     - 0 after the 32nd iteration (1 h 35 min, peak 28,804,432 KB)
+     - 11,217 (sign-off cell area)
+     - 2026-12-27-top-run30
+   * - top run 31 trial, placement repair rounds, from run 30's resized placement (four threads)
+     - ad0149e
+     - global route
+     - -7.5 at placement; -26.4 at global route after the late repair
+     - -39 at global route
+     - -24.5 at global route
+     - 0 after every route
+     - n/a
+     - n/a
+     - 2026-12-27-top-run30
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

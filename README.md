@@ -11,7 +11,7 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 32 SRAMs in all. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Routed top of run 27, 444 x 296 um, from the flow's final report](runs/top_routed.png)
+![Routed top of run 30, 444 x 296 um, from the flow's final report](runs/top_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made.
 
@@ -20,17 +20,20 @@ The design is **not signed off**, and release 1.0 has not been made.
 | `sculptor_lane` | SIGNOFF PASS, 29 checks, setup +6.1 ps at SS, hold +7.3 ps at FF, built again on a new machine to the same figures; the shift mode times `scan_en` (+3.95 ns); the lane revision configuration gives SIGNOFF PASS (30 checks) | 2026-12-27-signoff-gate (426eab1) |
 | `sculptor`, run 27 | built in make's order on the lane's final views and routed with 0 violations; sign-off fails on setup -60.9 ps at SS (1,258 endpoints), hold -25.8 ps at FF, port skew 87.1 ps, 43 slew pins and IR 3.36%; macros, clock slew, LVS, DRC, routing, equivalence and gate-level runs pass | 2026-12-27-top-run27 (c3fa7ff) |
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
-| `sculptor`, run 29 | `make signoff` from synthesis on the current flow and views: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229), so no top step after it ran | 2026-12-27-signoff-gate (fd63c16) |
+| `sculptor`, run 30 | on the current lane views, with the channel mouths cleared: 0 gcells over after every global route, routed with 0 violations; the sign-off run on the flow's database (before the closure round) gives SIGNOFF FAIL: setup -62.0 ps at SS (404 endpoints), hold -16.6 ps at FF, the shift mode's hold -8.6 ps at SS (`scan_en` into 4 SE pins), clock slew 121.6 ps at TT (15 pins), port skew 65.4 ps, 29 slew pins, IR 4.00%, and three record figures that no row names; 25 checks pass, DRC, LVS and gate-level runs among them | 2026-12-27-top-run30 (4b3b27a) |
+| `sculptor`, run 29 | `make signoff` from synthesis: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229) | 2026-12-27-signoff-gate (fd63c16) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
 A sign-off step passes on SIGNOFF PASS alone, and each pending row names
-the items that fail. Run 27's sign-off predates both rules, and no top has
-been signed off under them.
+the items that fail. Run 30's sign-off of its flow database is the first
+top sign-off under both rules; its misses that no row named failed the run,
+and `signoff/pending` now lists them with their figures. The top of record,
+the closure round on a top (`make top-fix`), has not been signed off under
+them.
 
-The lane's Liberty views carry the slew that the top delivers to a lane
-input (b80ef95). Tops on them (runs 28 and 29) reach global route but stop
-in its late setup repair on congestion, after -198.4 ps at the hold passes,
-so the top is not routed on the current flow. The open items, with their
+The flow at ad0149e also runs the repair on the legal placement twice, so
+that the placement meets its bar again (run 31, judged at global route);
+run 30 was made before that change (4b3b27a). The open items, with their
 figures and causes, are listed in `signoff/pending`.
 
 ## Targets and measured figures
@@ -40,14 +43,15 @@ figures and causes, are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 27: -5.4 ps (TNS -29 ps) after legalization; runs 28 and 29 (new lane views): -6.8 ps (TNS -107 ps), the same to the last digit; run 26: -6.0 ps (ideal clocks, estimates) | top run 27, c3fa7ff; run 28, b80ef95; run 29, fd63c16; run 26, 8e4e666 |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 31 trial (placement repair rounds): -7.5 ps (TNS -15.6 ps) after the second legalization; run 30: -67.8 ps (TNS -10,256 ps) after legalization, a miss (+1.3 ps before it); runs 28 and 29: -6.8 ps; run 27: -5.4 ps (ideal clocks, estimates) | trial of ad0149e on run 30's resized placement; run 30, 4b3b27a; run 29, fd63c16; run 27, c3fa7ff |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS; the same to the last digit when built again on two later machines | lane sign-off in `make signoff`, 426eab1 (record 2026-12-27-signoff-gate); lane sign-off, e852765 |
 | Lane routed, shift | setup and hold >= 0 at SS and FF | setup +3.66 ns at SS (`scan_en` +3.95 ns into a clock gate's SE), hold +16.4 ps at SS and +7.3 ps at FF | lane sign-off in `make signoff`, 426eab1 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
-| Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 27 (and of runs 26 and 18) | top sign-off, run 27, c3fa7ff; run 26, 8e4e666 |
-| Top global route | no overflow | run 29: 150 gcells after the hold passes' route, and the late setup repair stopped on GRT-0229 (an edge usage of 65535); run 27: 8 gcells after the last route, -17.8 ps after the late setup repair, and the detailed router ended on 0 violations (2 h 24 min at nine threads, 28.2 GB); run 28: the late setup repair stopped on GRT-0232 (congestion) after -198.4 ps at the hold passes; run 26: 9, -39.5 ps, 0 violations after the 21st iteration | top run 29, fd63c16; run 27, c3fa7ff; run 28, b80ef95; run 26, 8e4e666 |
-| Top routed, func | setup and hold >= 0 at SS and FF | run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27, routed: -68.9 ps (TNS -1,621 ps against -18,984 ps) and -7.8 ps at FF (-8.1 ps and +3.0 ps before its route) | top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
-| Top LVS | no short, no open | LVS passes on run 27 (and on run 26) | top sign-off, run 27, c3fa7ff; run 26, 8e4e666 |
+| Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 30 (and of runs 27, 26 and 18) | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff |
+| Top global route | no overflow | run 30: 0 gcells after the first route, the hold passes' route and the late setup repair, -20.9 ps after it, and the detailed router ended on 0 violations after its 32nd iteration (1 h 35 min at ten threads); run 31 trial: 0 gcells after every route, -26.4 ps; run 29: 150 gcells after the hold passes' route, stopped on GRT-0229; run 27: 8 gcells | top run 30, 4b3b27a; run 31 trial, ad0149e; run 29, fd63c16; run 27, c3fa7ff |
+| Top routed, func | setup and hold >= 0 at SS and FF | run 30 before the closure round: setup -62.0 ps at SS (404 of 33,736 endpoints, `u_scale_merge.scale_data[268]` into lane 0), hold -16.6 ps at FF (21 endpoints, `u_distributor.head_beat_q`); the round on run 30 read -3.6 ps and +3.1 ps at FF before its route; run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27, routed: -68.9 ps (TNS -1,621 ps against -18,984 ps) and -7.8 ps at FF (-8.1 ps and +3.0 ps before its route) | top sign-off of run 30's flow database, 4b3b27a; top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
+| Top routed, shift | setup and hold >= 0 at SS and FF | run 30 before the closure round: hold -8.6 ps at SS and -5.7 ps at TT (`scan_en` into the SE pins of `special_q[0]` to `[3]`), -16.6 ps at FF (24 endpoints, as in func); setup passes | top sign-off of run 30's flow database, 4b3b27a |
+| Top LVS | no short, no open | LVS passes on run 30 (and on runs 27 and 26) | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
 | Free M7 tracks at the top | at least a third | 66.6% of M7 tracks free, no shape inside the 6 bands (routed run 27) | `make check-m7-tracks`, run 27, c3fa7ff |
@@ -59,9 +63,9 @@ figures and causes, are listed in `signoff/pending`.
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 27 with its lanes: 32 chains, 51,517 flops, longest 1,972, 74,723 scan_out and 51,517 flop checks, no mismatch (74 minutes) | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 27, c3fa7ff |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 27: 571.3 ps insertion, 169.8 ps skew (top registers 401.6 to 571.3 ps, the latest `u_distributor.head_data_q`; lanes 39.2 ps each); run 26: 532.1 and 148.2 ps | `make check-clock-flat`, run 27, c3fa7ff; run 26, 8e4e666 |
-| Clock slew | 60 ps at TT | top run 27: 48.3 ps at the worst register clock pin (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off, run 27, c3fa7ff; run 26, 8e4e666; lane sign-off, e852765 |
-| Port-register skew | 45.45 ps at both levels | top run 27: 87.1 ps at SS, 70.3 ps at TT, 63.3 ps at FF (run 26: 49.8 ps at SS); the lane passes | top sign-off, run 27, c3fa7ff; run 26, 8e4e666; lane sign-off, e852765 |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.34% on VDD and 3.36% on VSS in run 27 (run 26: 3.76%); 3.75% in sum | lane sign-off e852765; top sign-off, run 27, c3fa7ff |
+| Clock slew | 60 ps at TT | top run 30: 121.6 ps at `u_distributor.head_beat_q[5]/CLK` (15 pins, on two tree nets of the north free branch); run 27: 48.3 ps (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff; lane sign-off, e852765 |
+| Port-register skew | 45.45 ps at both levels | top run 30: 65.4 ps at SS (2 of 1,655 port registers), TT and FF pass; run 27: 87.1 ps at SS, 70.3 ps at TT, 63.3 ps at FF; the lane passes | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff; lane sign-off, e852765 |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 4.00% on VDD and 3.36% on VSS in run 30 (run 27: 3.34% and 3.36%); 4.39% in sum | lane sign-off e852765; top sign-off of run 30's flow database, 4b3b27a |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of 823dfa1, lane sign-off db14d50 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 28 of 30 (93.3%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of 823dfa1; lane sign-off e852765 |
 | Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 27 with four lanes: func SS setup -263.7 ps (1,485 endpoints, `u_scale_merge.scale_data[303]` to lane 0's `pending_cols_q[303]`, 533 ps in the lane's input hold cell behind a 73.7 fF top net), func SS hold -2.8 ps, func FF hold -34.2 ps (186 endpoints); the shift mode passes (hold +42.2 ps SS, +2.9 ps FF) | `make check-flat-timing`, run 27, c3fa7ff |
@@ -78,27 +82,29 @@ by a reviewer outside the changes, no failing case), the RTL of both levels
 at full size (`EXTRACT_UNITS` = 2), the reference model and the
 self-checking bench (12 runs), coverage and mutants, constraints for the
 func and shift modes and the revision's, both levels placed at 909 ps
-within the placement bar of -45 ps (lane +18.2 ps, top -5.4 ps in run 27),
+within the placement bar of -45 ps (lane +18.2 ps; top -7.5 ps in the run 31
+trial of the current flow, where run 30 read -67.8 ps),
 scan chains stitched by location at both levels with a shift simulation of
 each, the lane's sign-off (SIGNOFF PASS) with its views, scan shift,
 floorplan check and four-state check, the top's crossing list, the
 floorplan, placement, chain, four-state and changed-cell checks with their
 failing cases, the revision's route method (every signal net routed
-again), a top of the current RTL built in make's order and routed with
-DRC, LVS, routing, macros and clock slew passing (run 27), and a closure
-ECO round that improves on its base once routed (run 26: -98.7 to
--72.9 ps).
+again), a top on the current lane views routed with 0 gcells over and 0
+violations, with DRC, LVS, routing, macros and gate-level runs passing at
+sign-off (run 30), and a closure ECO round that improves on its base once
+routed (run 26: -98.7 to -72.9 ps).
 
-Open: the top's setup, hold, port skew, slew pins and IR drop at
-sign-off, and the flat skew and flat timing (`signoff/pending`, with
-figures and causes); a top on the current lane views (runs 28 and 29
-stopped at global route), and with it the top's sign-off under the
-item-keyed pending rows, with `scan_en` timed in its shift mode; the
-closure round routed on a make's-order top; the surviving mutants (argued
-equivalent or unreachable in the review table); the late revision on a top
-of the current RTL, with its sign-off, own checks and views; and a
-`make signoff` run that passes. The one started from an empty build folder
-(run 29) passed its lane steps and failed at the top's global route.
+Open: the top's setup, hold in both modes, clock slew, port skew, slew
+pins and IR drop at sign-off, the record figures, and the flat skew and
+flat timing (`signoff/pending`, with figures and causes); a top of the
+current flow (run 31) routed, with its closure round and the sign-off of
+that database of record, and the top's own checks on it; the surviving
+mutants (argued equivalent or unreachable in the review table); the late
+revision on a top of the current RTL, with its sign-off, own checks and
+views; and a `make signoff` run that passes. The one started from an empty
+build folder (run 29) passed its lane steps and failed at the top's global
+route; the one resumed on run 30 routed the top (record
+2026-12-27-top-run30).
 
 ## Release
 
@@ -163,7 +169,7 @@ that step again).
 | `make lane-views` | lane LEF and Liberty (SS, TT, FF) in `build/lane/views` |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-groute` | top level stages in `build/top` |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-final-views` | lane tree, routing, GDS and its views from the extracted wires |
-| `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing with the lane abstract step, and GDS |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing with the lane abstract step, and GDS; the two routes run again only when the digest of their inputs and flow call changes (`make top-grt-digest`, `top-route-digest` print it) |
 | `make top-lane-abstract` | gives the routed top the lane's final abstract and routes again the nets that reach into it |
 | `make top-congestion-picture`, `top-picture`, `routed-pictures` | congestion, placement and routed pictures under `runs/` |
 | `make top-rev`, `check-eco-changes`, `signoff-lane-rev`, `signoff-top-rev` | the late revision by ECO on the top's database of record in `build/top_rev`, its changed-cell count and the sign-off runs of both revisions |
