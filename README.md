@@ -25,11 +25,11 @@ The design is **not signed off**, and release 1.0 has not been made.
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
 A sign-off step passes on SIGNOFF PASS alone, and each pending row names
-the items that fail. Run 30's sign-off of its flow database is the first
-top sign-off under both rules; its misses that no row named failed the run,
-and `signoff/pending` now lists them with their figures. The top of record,
-the closure round on a top (`make top-fix`), has not been signed off under
-them.
+the items that fail. Run 30's sign-off of its flow database, run by hand
+beside `make signoff`, is the first top sign-off under the item-keyed rows;
+its misses that no row named failed the run, and `signoff/pending` now
+lists them with their figures. The top of record, the closure round on a
+top (`make top-fix`), has not been signed off under either rule.
 
 The flow at ad0149e also runs the repair on the legal placement twice, so
 that the placement meets its bar again (run 31, judged at global route);
