@@ -1,5 +1,5 @@
 Top runs 30 and 31: channel mouths cleared, the top routed on the current views
-==============================================================================
+===============================================================================
 
 Runs 28 and 29, the tops on the lane views that price a lane input's slew,
 stopped at global route: the hold passes' full route left 150 gcells over,
@@ -130,8 +130,12 @@ four threads) gave run 30's -67.76 ps to the digit after round 0, and
      - -24.5
      - -8.1
 
-The trial is not routed. A top of the current flow (run 31) must be built
-from its placement at the sign-off thread count.
+Run 31 is that flow (ad0149e) built from run 30's resized placement, whose
+stages the change does not touch, at ten threads (``make top-grt
+NUM_CORES=10`` at 5644e93, 36 minutes to the end of global route). It gave
+the trial's figures to the last digit at every point of the table above,
+so the trial at four threads and the run at ten agree. Run 31 is not yet
+routed.
 
 Run 30: detailed route and finish
 ---------------------------------
@@ -228,6 +232,6 @@ Not done
 The closure round's routed result, the top's sign-off on the database of
 record (``signoff-top``) and the top's own checks (scan shift, flat timing,
 flat clock, SLVT share, M7 tracks, floorplan), the revision, its sign-off
-and the hand-off views. Run 31, the flow of ad0149e, is judged at global
-route only; its placement differs from run 30's, so the build folder's
-run 30 results are not what that flow makes.
+and the hand-off views, on a top of the current flow. Run 31, the flow of
+ad0149e, has reached global route; run 30's placement differs from it, so
+run 30 is not what the current flow makes.

@@ -601,8 +601,8 @@ the fix.
      - 0 after the 32nd iteration (1 h 35 min, peak 28,804,432 KB)
      - 11,217 (sign-off cell area)
      - 2026-12-27-top-run30
-   * - top run 31 trial, placement repair rounds, from run 30's resized placement (four threads)
-     - ad0149e
+   * - top run 31, placement repair rounds, from run 30's resized placement (ten threads; a trial at four threads gave the same figures)
+     - ad0149e (run at 5644e93)
      - global route
      - -7.5 at placement; -26.4 at global route after the late repair
      - -39 at global route

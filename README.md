@@ -43,12 +43,12 @@ figures and causes, are listed in `signoff/pending`.
 | Throughput, mixed A/B bench | at most 136 cycles a tile | 128.00 | bench `test=workload`, 5aa2bd2 |
 | Throughput, all A / all B | (same) | 128.00 / 128.00 | bench `test=all_a`, `test=all_b`, 5aa2bd2 |
 | Lane placed, func, SS | 909 ps, WNS >= -45 ps at placement | WNS +18.2 ps, TNS 0 (flow, ideal clocks, estimate) | lane placement, 7613f3b |
-| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 31 trial (placement repair rounds): -7.5 ps (TNS -15.6 ps) after the second legalization; run 30: -67.8 ps (TNS -10,256 ps) after legalization, a miss (+1.3 ps before it); runs 28 and 29: -6.8 ps; run 27: -5.4 ps (ideal clocks, estimates) | trial of ad0149e on run 30's resized placement; run 30, 4b3b27a; run 29, fd63c16; run 27, c3fa7ff |
+| Top placed, func, SS | 909 ps, WNS >= -45 ps at placement | run 31 (placement repair rounds): -7.5 ps (TNS -15.6 ps) after the second legalization; run 30: -67.8 ps (TNS -10,256 ps) after legalization, a miss (+1.3 ps before it); runs 28 and 29: -6.8 ps; run 27: -5.4 ps (ideal clocks, estimates) | run 31, ad0149e, from run 30's resized placement; run 30, 4b3b27a; run 29, fd63c16; run 27, c3fa7ff |
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS; the same to the last digit when built again on two later machines | lane sign-off in `make signoff`, 426eab1 (record 2026-12-27-signoff-gate); lane sign-off, e852765 |
 | Lane routed, shift | setup and hold >= 0 at SS and FF | setup +3.66 ns at SS (`scan_en` +3.95 ns into a clock gate's SE), hold +16.4 ps at SS and +7.3 ps at FF | lane sign-off in `make signoff`, 426eab1 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
 | Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 30 (and of runs 27, 26 and 18) | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff |
-| Top global route | no overflow | run 30: 0 gcells after the first route, the hold passes' route and the late setup repair, -20.9 ps after it, and the detailed router ended on 0 violations after its 32nd iteration (1 h 35 min at ten threads); run 31 trial: 0 gcells after every route, -26.4 ps; run 29: 150 gcells after the hold passes' route, stopped on GRT-0229; run 27: 8 gcells | top run 30, 4b3b27a; run 31 trial, ad0149e; run 29, fd63c16; run 27, c3fa7ff |
+| Top global route | no overflow | run 30: 0 gcells after the first route, the hold passes' route and the late setup repair, -20.9 ps after it, and the detailed router ended on 0 violations after its 32nd iteration (1 h 35 min at ten threads); run 31: 0 gcells after every route, -26.4 ps (TNS -39 ps), hold -24.5 ps, not yet routed; run 29: 150 gcells after the hold passes' route, stopped on GRT-0229; run 27: 8 gcells | top run 30, 4b3b27a; run 31, ad0149e; run 29, fd63c16; run 27, c3fa7ff |
 | Top routed, func | setup and hold >= 0 at SS and FF | run 30 before the closure round: setup -62.0 ps at SS (404 of 33,736 endpoints, `u_scale_merge.scale_data[268]` into lane 0), hold -16.6 ps at FF (21 endpoints, `u_distributor.head_beat_q`); the round on run 30 read -3.6 ps and +3.1 ps at FF before its route; run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27, routed: -68.9 ps (TNS -1,621 ps against -18,984 ps) and -7.8 ps at FF (-8.1 ps and +3.0 ps before its route) | top sign-off of run 30's flow database, 4b3b27a; top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
 | Top routed, shift | setup and hold >= 0 at SS and FF | run 30 before the closure round: hold -8.6 ps at SS and -5.7 ps at TT (`scan_en` into the SE pins of `special_q[0]` to `[3]`), -16.6 ps at FF (24 endpoints, as in func); setup passes | top sign-off of run 30's flow database, 4b3b27a |
 | Top LVS | no short, no open | LVS passes on run 30 (and on runs 27 and 26) | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff |
@@ -82,8 +82,8 @@ by a reviewer outside the changes, no failing case), the RTL of both levels
 at full size (`EXTRACT_UNITS` = 2), the reference model and the
 self-checking bench (12 runs), coverage and mutants, constraints for the
 func and shift modes and the revision's, both levels placed at 909 ps
-within the placement bar of -45 ps (lane +18.2 ps; top -7.5 ps in the run 31
-trial of the current flow, where run 30 read -67.8 ps),
+within the placement bar of -45 ps (lane +18.2 ps; top -7.5 ps in run 31 of
+the current flow, where run 30 read -67.8 ps),
 scan chains stitched by location at both levels with a shift simulation of
 each, the lane's sign-off (SIGNOFF PASS) with its views, scan shift,
 floorplan check and four-state check, the top's crossing list, the
