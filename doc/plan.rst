@@ -490,8 +490,11 @@ the north third of every lane. The south strip carries about 1,500 nets along
 the bank row (the B-tile plane rows to every group and the feed's reads from
 two groups), and is 64 um tall so that rows above and below the 33.6 um banks
 hold them. With 11.88 um channels the die is 296 um tall, and 1.5:1 makes it
-444 um wide, which leaves bands of about 48 um at both ends. After global
-placement the merge's registers and the logic that its capture registers
+444 um wide, which leaves bands of about 48 um at both ends. The 8 um above
+the lanes and the top 40 um of each channel between them have no rows, so
+that no cell stands where a lane's north pins meet the channels and the
+clock trunk, and repair's buffers for lane pins stand in the north strip.
+After global placement the merge's registers and the logic that its capture registers
 drive are moved into a box 160 um wide at the middle of the north strip,
 keeping their order in x and in y, so that the four-way maximum is short and
 the cycle before capture carries the wire from the lanes. The maximum compares
