@@ -20,8 +20,7 @@ lay lower in those channels or beside them, and 26 inside the merge box
 (x 160 to 190 um and 260 to 270 um, y 250 to 260 um). The nets named there
 were read in the database after the hold passes (``5_1_grt_hold.odb``):
 many were driven or loaded by repair buffers standing in the channels' top
-10 um
-(``wire38193`` at (130, 230) driving ``u_lane0/in_data[445]``,
+10 um (``wire38193`` at (130, 230) driving ``u_lane0/in_data[445]``,
 ``wire39742`` at (307, 232) driving ``u_lane3/scale_data[46]``, and so on),
 by distributor registers there, and by the clock trunk, which runs down
 those two channels. The rows within 8 um above the lanes are removed, so
