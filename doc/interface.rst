@@ -245,9 +245,16 @@ register completes with ``apb_pslverr`` high and changes nothing.
      - 0x4
      - Bit 0 ``SPECIAL`` (W1C): an element with exponent field 2047 was
        seen. Bit 1 ``FORMAT`` (W1C): a tile broke the ingress format. Bit 2
-       ``CONFIG_BUSY`` (RO): 1 from a ``CTRL`` write and from either reset
-       until the configuration handshake that follows has ended. Once it
-       reads 0 the core acts on ``CTRL``. Other bits read 0.
+       ``CONFIG_BUSY`` (RO): 1 from a ``CTRL`` write until the
+       configuration handshake that follows has ended, and during either
+       reset until the handshake that follows its release has ended. A read
+       that ends in the first cycles of a reset (Resets) can return the value
+       from before it: for ``presetn`` one that ends at ``pclk`` edge k or
+       k+1, and for ``rst_n`` one that ends before the fourth ``pclk`` edge
+       after ``clk`` edge k+3, by which the core's request for its
+       configuration has passed the ``pclk`` synchronizer and the read
+       register. Outside those cycles, once it reads 0 the core acts on
+       ``CTRL``. Other bits read 0.
    * - 0x008
      - ``TILES_IN``
      - 0x0
