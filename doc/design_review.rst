@@ -325,8 +325,8 @@ A later change to the architecture is reviewed the same way, and its rows are
 added to this table.
 
 Rows S5 and S6 changed the architecture after the review. They were then
-reviewed against the requirements, the plan and the interface chapter by a
-reviewer who took no part in either change, with the RTL of the bank writer,
+reviewed against the requirements, the plan and the interface chapter in a
+review made apart from either change, with the RTL of the bank writer,
 the scale merge and the scale queue read to confirm cases. No fault with a
 failing case was found. The cases worked were these.
 
@@ -351,13 +351,13 @@ failing case was found. The cases worked were these.
        at the edge at which ``sb_valid`` must be low; queue occupancy at full
        rate.
 
-The reviewer also noted that plan, Clock gating and scan, does not list the
+The review also noted that plan, Clock gating and scan, does not list the
 queue's column-scale register among the gated registers, although the RTL
 gates it (``column_clk``).
 
-Row S7 was reviewed the same way by a reviewer outside the change, with the
+Row S7 was reviewed the same way, apart from the change, with the
 requirements, the plan and the RTL of the FIFO and the bank writer. No fault
-with a failing case was found. The reviewer's own directed testbenches, not
+with a failing case was found. The review's own directed testbenches, not
 kept in the repository, ran the shifting FIFO beside the ring FIFO and a
 queue model through every legal push and pop at every count, resets with the
 FIFO full and 200,000 random cycles, and the bank writer against a copy on
@@ -368,10 +368,10 @@ landed at the count instead of the count less the pop. Not checked: hold on
 the new entry-to-entry paths between gate clones (a static timing check),
 scan shift through the FIFOs, and the feed's FIFO, which keeps the ring form.
 
-Row S8 was reviewed the same way by a reviewer outside the change, with the
+Row S8 was reviewed the same way, apart from the change, with the
 requirements, the plan and the RTL of the scale merge, the scale queue and the
 distributor. No fault with a failing case was found in the top. The
-reviewer's own checks, not kept in the repository, were these.
+review's own checks, not kept in the repository, were these.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ reviewer's own checks, not kept in the repository, were these.
 
 The merge alone is not equivalent at its own ports: when a slot's kind changes
 in the cycle before its merge, the new merge gives a different
-``scale_valid`` (the reviewer's stimulus reserved slot 0 again in the cycle
+``scale_valid`` (the review's stimulus reserved slot 0 again in the cycle
 in which the fourth lane reported). In the top the slot of tile n is reserved
 again only after tiles n+1 to n+3 have passed the ingress, and the RTL
 assertion fires on that stimulus. After a scan load without a reset,
@@ -412,6 +412,6 @@ assertion fires on that stimulus. After a scan load without a reset,
 the first functional cycle, and functional use starts from reset. Turning
 ``>=`` into ``>`` in pairs 0-1, 1-2 or 2-3 is equivalent (a consistent
 tie-break), as with the old pair tree, so such a mutant cannot be caught. Not
-checked by the reviewer: synthesis, timing and netlists of the change, the
+checked in the review: synthesis, timing and netlists of the change, the
 sign-off checks, and the tightest reservation case (queue full and the
 sideband stalled), which rests on the argument above.

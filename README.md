@@ -78,7 +78,7 @@ run table and the record of each run that decided something.
 ## Status
 
 Closed: the specification and review table (rows S5 to S8 reviewed
-by a reviewer outside the changes, no failing case), the RTL of both levels
+apart from the changes, no failing case), the RTL of both levels
 at full size (`EXTRACT_UNITS` = 2), the reference model and the
 self-checking bench (12 runs), coverage and mutants, constraints for the
 func and shift modes and the revision's, both levels placed at 909 ps
