@@ -346,45 +346,6 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   set budget [expr {int(floor($::env(ECO_BUDGET_PCT) / 100.0 * $standard_cells))}]
   puts "eco: $standard_cells standard cells, budget $budget cells ($::env(ECO_BUDGET_PCT)%)"
 
-  # slow clock sinks
-  # A register that the tree builder hangs on a net of the tree's upper levels takes that whole net's
-  # slew. With ECO_CLOCK_SPLIT_SLEW (ps, at the slow corner on the base's extraction), the clock gate and
-  # register pins of each clock net that has one over it are split off behind leaf buffers at their
-  # middle (flow/top/clock_split.tcl), and the net's buffers and the tree below them stay on it. The new
-  # buffers count as added cells and are held like the rest of the tree. Only the closure round sets it,
-  # since a revision keeps its base's tree.
-  set split_buffers {}
-  if {[env_var_exists_and_non_empty ECO_CLOCK_SPLIT_SLEW]} {
-    source $::env(PROJECT_DIR)/flow/top/clock_split.tcl
-    set ::clock_split_index 0
-    set ::clock_split_buffers {}
-    set split_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
-    set split_nets [clock_split_slow_nets $::env(ECO_CLOCK_SPLIT_SLEW)]
-    foreach name $split_nets {
-      set net [$block findNet $name]
-      set sinks [llength [$net getITerms]]
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      set added [clock_split_net $net $split_master 1]
-      $net setDoNotTouch $held
-      puts "eco: clock net $name, $sinks pins, $added leaf buffers"
-    }
-    set split_buffers $::clock_split_buffers
-    foreach name $split_buffers {
-      set inst [$block findInst $name]
-      $inst setDoNotTouch 1
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          $net setDoNotTouch 1
-        }
-      }
-    }
-    set left [clock_split_slow_nets $::env(ECO_CLOCK_SPLIT_SLEW)]
-    puts "eco: clock sinks over $::env(ECO_CLOCK_SPLIT_SLEW) ps on [llength $split_nets] nets split behind\
-      [llength $split_buffers] $::env(CLOCK_LEAF_BUFFER), [llength $left] nets left over: [lsort $left]"
-  }
-
   remove_fillers
   source $::env(FASTROUTE_TCL)
   if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
@@ -545,14 +506,8 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   if {$changed > $budget} {
     error "eco: $changed changed cells over the budget of $budget, no revision written"
   }
-  set clock_changed [lmap name [dict get $changes clock] {
-    if {$name in $split_buffers} {
-      continue
-    }
-    set name
-  }]
-  if {[llength $clock_changed]} {
-    error "eco: clock cells changed: [lrange $clock_changed 0 9]"
+  if {[llength [dict get $changes clock]]} {
+    error "eco: clock cells changed: [lrange [dict get $changes clock] 0 9]"
   }
 
   # nets to route again
