@@ -430,6 +430,86 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
       $inst setLocation $x $y
     }
   }
+  # slow clock sinks behind long wires
+  # The tree builder hangs some registers on a long net of the tree, whose wire sets their slew, and a
+  # wire's share of the slew does not shrink at the faster corners. With ECO_CLOCK_SPLIT_SLEW (ps, at the
+  # slow corner on the base's extraction), every clock gate and register pin over it whose slew exceeds
+  # its driver's by more than ECO_CLOCK_SPLIT_WIRE ps, and which lies more than CLOCK_SPLIT_DIAMETER from
+  # the driver, marks its net. The net's clock gate and register pins are then split off behind leaf
+  # buffers at their middle (flow/top/clock_split.tcl), while its buffers and the tree below them stay on
+  # it. Slow pins whose slew is mostly the driver's own are left, since that share shrinks at TT. The split
+  # comes after the global route above, whose routing of new nets drops the extraction of every other
+  # net, and its cells are moved one site and back so that the split nets are estimated from placement.
+  # The new buffers count as added cells, and the moved pins' cells as rewired. Only the closure round
+  # sets it, since a revision keeps its base's tree.
+  set split_buffers {}
+  set split_sinks {}
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SPLIT_SLEW]} {
+    source $::env(PROJECT_DIR)/flow/top/clock_split.tcl
+    set ::clock_split_index 0
+    set ::clock_split_buffers {}
+    set split_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+    set reach [expr {$::env(CLOCK_SPLIT_DIAMETER) * [$block getDefUnits]}]
+    set slow_nets {}
+    set split_nets {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+      if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SPLIT_SLEW)} {
+        continue
+      }
+      set net [$iterm getNet]
+      dict set slow_nets [$net getName] 1
+      foreach driver [$net getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lassign [$inst getLocation] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        set driver_slew [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slew_max]
+        if {$distance > $reach && $slew - $driver_slew > $::env(ECO_CLOCK_SPLIT_WIRE) && [$net getName] ni $split_nets} {
+          lappend split_nets [$net getName]
+          puts [format "eco: clock net %s: %s at %.1f ps against %.1f ps at its driver, %.1f um away" \
+            [$net getName] [$inst getName] $slew $driver_slew [expr {double($distance) / [$block getDefUnits]}]]
+        }
+      }
+    }
+    puts "eco: [dict size $slow_nets] clock nets with clock gate or register pins over\
+      $::env(ECO_CLOCK_SPLIT_SLEW) ps, [llength $split_nets] of them with such a pin behind a long wire"
+    foreach name $split_nets {
+      set net [$block findNet $name]
+      set pins [llength [$net getITerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend split_sinks [[$iterm getInst] getName]
+        }
+      }
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set added [clock_split_net $net $split_master 1]
+      $net setDoNotTouch $held
+      puts "eco: clock net $name, $pins pins, $added leaf buffers"
+    }
+    set split_buffers $::clock_split_buffers
+    foreach name $split_buffers {
+      [[[$block findInst $name] findITerm Y] getNet] setDoNotTouch 1
+    }
+    foreach name [concat $split_buffers $split_sinks] {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $site_width}] $y
+      $inst setLocation $x $y
+    }
+    puts "eco: clock sinks split off [llength $split_nets] nets behind [llength $split_buffers]\
+      $::env(CLOCK_LEAF_BUFFER): [lsort $split_nets]"
+  }
   report_slack "pins moved"
 
   set_dont_use $::env(DONT_USE_CELLS)
@@ -506,8 +586,14 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   if {$changed > $budget} {
     error "eco: $changed changed cells over the budget of $budget, no revision written"
   }
-  if {[llength [dict get $changes clock]]} {
-    error "eco: clock cells changed: [lrange [dict get $changes clock] 0 9]"
+  set clock_changed [lmap name [dict get $changes clock] {
+    if {$name in $split_buffers || $name in $split_sinks} {
+      continue
+    }
+    set name
+  }]
+  if {[llength $clock_changed]} {
+    error "eco: clock cells changed: [lrange $clock_changed 0 9]"
   }
 
   # nets to route again

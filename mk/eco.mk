@@ -42,6 +42,11 @@ REV_FULL_GUIDES ?= 1
 REV_VIOLATION_ROUNDS ?= $(if $(filter 1,$(REV_ROUTE_SIGNALS)),0,2)
 # 1 takes the wires off every signal net for the detailed route, clock nets aside (eco/sculptor_eco.tcl)
 REV_ROUTE_SIGNALS ?= 1
+# slew in ps at SS over which clock sinks behind a long wire are split off their net, and the share of it
+# in ps above the driver's own that marks the wire (eco/sculptor_eco.tcl); an empty slew keeps the base's
+# tree, as a revision does
+REV_CLOCK_SPLIT_SLEW ?=
+REV_CLOCK_SPLIT_WIRE ?= 20
 # iterations of each detailed route (empty: the router's own count)
 REV_ROUTE_END_ITER ?= $(if $(filter 1,$(REV_ROUTE_SIGNALS)),,20)
 
@@ -75,7 +80,8 @@ top_rev_eco = $(top_rev) run RUN_SCRIPT=$(PROJECT_DIR)/eco/sculptor_eco.tcl \
 		ECO_PIN_TRACKS=$(REV_PIN_TRACKS) ECO_RELEASE_MARGIN=$(REV_RELEASE_MARGIN) ECO_HOLD_PASSES=$(REV_HOLD_PASSES) \
 		ECO_SLEW_MARGIN=$(REV_SLEW_MARGIN) ECO_CAP_MARGIN=$(REV_CAP_MARGIN) \
 		ECO_VIOLATION_ROUNDS=$(REV_VIOLATION_ROUNDS) $(if $(REV_ROUTE_END_ITER),DETAILED_ROUTE_END_ITERATION=$(REV_ROUTE_END_ITER)) \
-		ECO_ROUTE_SIGNALS=$(REV_ROUTE_SIGNALS) ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES)
+		ECO_ROUTE_SIGNALS=$(REV_ROUTE_SIGNALS) ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) \
+		ECO_CLOCK_SPLIT_SLEW=$(REV_CLOCK_SPLIT_SLEW) ECO_CLOCK_SPLIT_WIRE=$(REV_CLOCK_SPLIT_WIRE)
 REV_ROUTE_GUIDES = $(PROJECT_DIR)/$(REV_TOP_DIR)/objects/eco_full.guide
 
 # With REV_FULL_GUIDES = 1 the round is run in three steps: repair up to the database before the
@@ -95,10 +101,14 @@ endif
 
 # The top's closure round, by the same script: no pin moved, the base's constraints, every path in scope,
 # from the flow's final database to build/top_fix. The base has no sign-off extraction of its own, so the
-# round reads the flow's final SPEF, which gave sign-off's slack to 0.1 ps on run 26.
+# round reads the flow's final SPEF, which gave sign-off's slack to 0.1 ps on run 26. Against the clock
+# slew limit of 60 ps at TT, clock gate and register pins over FIX_CLOCK_SPLIT_SLEW ps at SS behind a long
+# wire are split off their net behind leaf buffers.
+FIX_CLOCK_SPLIT_SLEW ?= 45
 top-fix:
 	$(MAKE) top-rev REV_TOP_DIR=build/top_fix TOP_REV_BASE=$(TOP_BASE) TOP_REV_PARASITICS=$(dir $(TOP_BASE)) \
-		REV_MOVED_PINS= REV_PORTS= REV_SDC=constraints/sculptor.func.sdc REV_REPAIR_SCOPE=all
+		REV_MOVED_PINS= REV_PORTS= REV_SDC=constraints/sculptor.func.sdc REV_REPAIR_SCOPE=all \
+		REV_CLOCK_SPLIT_SLEW=$(FIX_CLOCK_SPLIT_SLEW)
 
 # odb, DEF, netlist and SPEF from the flow's final report, then the GDS
 define top_rev_finish

@@ -7,7 +7,10 @@
 # split into clusters of at most CLOCK_SPLIT_SIZE pins within CLOCK_SPLIT_DIAMETER, each behind a leaf
 # buffer at its middle. The trunk balance that follows aligns the branches again.
 
-proc clock_split_slow_nets {} {
+proc clock_split_slow_nets {{limit {}}} {
+  if {$limit eq {}} {
+    set limit $::env(CLOCK_SPLIT_SLEW)
+  }
   set slow {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
@@ -18,14 +21,16 @@ proc clock_split_slow_nets {} {
       continue
     }
     set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
-    if {$slew ne "" && $slew > $::env(CLOCK_SPLIT_SLEW)} {
+    if {$slew ne "" && $slew > $limit} {
       dict set slow [[$iterm getNet] getName] 1
     }
   }
   return [dict keys $slow]
 }
 
-proc clock_split_net {net master} {
+# With registers_only, the net's clock gate and register pins alone are split off, and the buffers and the
+# tree below them stay on the net, so that only those sinks change their latency.
+proc clock_split_net {net master {registers_only 0}} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set reach [expr {$::env(CLOCK_SPLIT_DIAMETER) * $units}]
@@ -36,11 +41,14 @@ proc clock_split_net {net master} {
     if {$io eq "OUTPUT"} {
       set driver [[$iterm getInst] getLocation]
     } elseif {$io eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {$registers_only && ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
       set box [$iterm getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {$driver eq {} || [llength $sinks] < 2} {
+  if {$driver eq {} || [llength $sinks] < ($registers_only ? 1 : 2)} {
     return 0
   }
   lassign $driver driver_x driver_y
@@ -71,7 +79,7 @@ proc clock_split_net {net master} {
     }} $driver_x $driver_y] $rest]
   }
   # One cluster takes a buffer only where its middle lies beyond the diameter from the driver.
-  if {[llength $clusters] == 1} {
+  if {[llength $clusters] == 1 && !$registers_only} {
     set sum_x 0
     set sum_y 0
     foreach sink [lindex $clusters 0] {
@@ -115,6 +123,7 @@ proc clock_split_net {net master} {
     }
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
+    lappend ::clock_split_buffers "clkbuf_split_$index"
     incr ::clock_split_index
     incr count
   }
@@ -125,6 +134,7 @@ proc clock_split {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
   set ::clock_split_index 0
+  set ::clock_split_buffers {}
   set total 0
   for {set round 0} {$round < $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
     estimate_parasitics -placement
