@@ -86,11 +86,11 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/top/conf
 	flow/top/pre_global_route.tcl flow/top/late_setup.tcl flow/common/scan_hold.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide flow/top/config.mk \
 	flow/top/lane_abstract.tcl $(LANE_VIEW_DIR)/sculptor_lane.lef
-content_digest = { echo '$(call orfs,top)'; cat $(1); } | sha1sum | cut -c1-40
-# content_step, name, inputs, database, command
+content_digest = { echo '$(call orfs,top)$(if $(2), $(2))'; cat $(1); } | sha1sum | cut -c1-40
+# content_step, name, inputs, database, command, arguments of the step's own flow call
 define content_step
 	@for input in $(2); do [ -e $$input ] || { echo "$(1): input $$input missing"; exit 1; }; done; \
-	digest=$$($(call content_digest,$(2))); \
+	digest=$$($(call content_digest,$(2),$(5))); \
 	if [ -e $(3) ] && [ "$$(cat $(3).inputs 2>/dev/null)" = "$$digest" ]; then \
 		echo "$(1): $(3) kept, its inputs are unchanged"; \
 	else \
@@ -104,12 +104,17 @@ top-grt-digest:
 	@$(call content_digest,$(TOP_GRT_INPUTS))
 top-do-grt: $(KIT_COPIES)
 	$(call orfs,top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# The closure round routes every signal net again, so the flow's detailed route ends after
+# TOP_ROUTE_END_ITER iterations. Run 31 had one violation left from the 35th on, and its 46th and 53rd
+# iterations (stubborn tiles) took 8 minutes and over 80.
+TOP_ROUTE_END_ITER ?= 40
+TOP_ROUTE_ARGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITER)
 top-route: top-grt
-	$(call content_step,top-route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,$(MAKE) top-do-route)
+	$(call content_step,top-route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,$(MAKE) top-do-route,$(TOP_ROUTE_ARGS))
 top-route-digest:
-	@$(call content_digest,$(TOP_ROUTE_INPUTS))
+	@$(call content_digest,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_ARGS))
 top-do-route: $(KIT_COPIES)
-	$(call orfs,top) do-5_2_route
+	$(call orfs,top) do-5_2_route $(TOP_ROUTE_ARGS)
 	$(MAKE) top-lane-abstract
 	$(call orfs,top) do-5_3_fillcell do-5_route do-5_route.sdc
 # The routed top must carry the lane's final abstract (flow/top/lane_abstract.tcl).

@@ -169,7 +169,7 @@ that step again).
 | `make lane-views` | lane LEF and Liberty (SS, TT, FF) in `build/lane/views` |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-groute` | top level stages in `build/top` |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-final-views` | lane tree, routing, GDS and its views from the extracted wires |
-| `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing with the lane abstract step, and GDS; the two routes run again only when the digest of their inputs and flow call changes (`make top-grt-digest`, `top-route-digest` print it) |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | top tree, global route (the project's own step), detailed routing (at most `TOP_ROUTE_END_ITER`, 40, iterations, since the closure round routes every signal net again) with the lane abstract step, and GDS; the two routes run again only when the digest of their inputs and flow call changes (`make top-grt-digest`, `top-route-digest` print it) |
 | `make top-lane-abstract` | gives the routed top the lane's final abstract and routes again the nets that reach into it |
 | `make top-congestion-picture`, `top-picture`, `routed-pictures` | congestion, placement and routed pictures under `runs/` |
 | `make top-rev`, `check-eco-changes`, `signoff-lane-rev`, `signoff-top-rev` | the late revision by ECO on the top's database of record in `build/top_rev`, its changed-cell count and the sign-off runs of both revisions |
@@ -180,7 +180,7 @@ that step again).
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's final netlist (`LANE_SCAN_ODB`, `TOP_SCAN_ODB` for others) |
 | `make checks`, `checks-bad` | flat timing, flat clock, SLVT share and free M7 tracks, and their failing cases |
 | `make lane-eco`, `top-eco` | timing ECO round on the level's final database, written as a revision under `build/LEVEL_eco` |
-| `make top-fix` | the top's closure ECO round on the flow's final database (`TOP_BASE`), written to `build/top_fix`, the top's database of record, whose folder `signoff/sculptor.record.toml` names for the Makefile and both sign-off configurations of the top |
+| `make top-fix` | the top's closure ECO round on the flow's final database (`TOP_BASE`), with clock gate and register pins behind long tree wires split off behind leaf buffers (`FIX_CLOCK_SPLIT_SLEW`), written to `build/top_fix`, the top's database of record, whose folder `signoff/sculptor.record.toml` names for the Makefile and both sign-off configurations of the top |
 | `make signoff` | every level to GDS, then the sign-off command and the own checks |
 
 `build/` is a link to a cache folder and is never committed.
