@@ -249,12 +249,12 @@ register completes with ``apb_pslverr`` high and changes nothing.
        configuration handshake that follows has ended, and during either
        reset until the handshake that follows its release has ended. A read
        that ends in the first cycles of a reset (Resets) can return the value
-       from before it: for ``presetn`` one that ends at ``pclk`` edge k or
-       k+1, and for ``rst_n`` one that ends before the fourth ``pclk`` edge
-       after ``clk`` edge k+3, by which the core's request for its
+       from before it: for ``presetn`` one that ends at ``pclk`` edge k+2 or
+       earlier, and for ``rst_n`` one that ends before the fifth ``pclk``
+       edge after ``clk`` edge k+3, by which the core's request for its
        configuration has passed the ``pclk`` synchronizer and the read
-       register. Outside those cycles, once it reads 0 the core acts on
-       ``CTRL``. Other bits read 0.
+       data register. Outside those cycles, once it reads 0 the core acts
+       on ``CTRL``. Other bits read 0.
    * - 0x008
      - ``TILES_IN``
      - 0x0
