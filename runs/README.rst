@@ -602,15 +602,15 @@ the fix.
      - 11,217 (sign-off cell area)
      - 2026-12-27-top-run30
    * - top run 31, placement repair rounds, from run 30's resized placement (ten threads; a trial at four threads gave the same figures)
-     - ad0149e (run at 5644e93)
-     - global route
+     - ad0149e (run at 5644e93; route at 0f5b20b)
+     - detailed route (bounded at 40 iterations), running at this stop
      - -7.5 at placement; -26.4 at global route after the late repair
      - -39 at global route
      - -24.5 at global route
      - 0 after every route
+     - 3 after the 27th iteration; the unbounded route of 15b4585: 1 from the 35th to the 53rd, stopped
      - n/a
-     - n/a
-     - 2026-12-27-top-run30
+     - 2026-12-27-top-run30, 2026-12-28-top-run31
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -21,6 +21,7 @@ The design is **not signed off**, and release 1.0 has not been made.
 | `sculptor`, run 27 | built in make's order on the lane's final views and routed with 0 violations; sign-off fails on setup -60.9 ps at SS (1,258 endpoints), hold -25.8 ps at FF, port skew 87.1 ps, 43 slew pins and IR 3.36%; macros, clock slew, LVS, DRC, routing, equivalence and gate-level runs pass | 2026-12-27-top-run27 (c3fa7ff) |
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
 | `sculptor`, run 30 | on the current lane views, with the channel mouths cleared: 0 gcells over after every global route, routed with 0 violations; the sign-off run on the flow's database (before the closure round) gives SIGNOFF FAIL: setup -62.0 ps at SS (404 endpoints), hold -16.6 ps at FF, the shift mode's hold -8.6 ps at SS (`scan_en` into 4 SE pins), clock slew 121.6 ps at TT (15 pins), port skew 65.4 ps, 29 slew pins, IR 4.00%, and three record figures that no row names; 25 checks pass, DRC, LVS and gate-level runs among them | 2026-12-27-top-run30 (4b3b27a) |
+| `sculptor`, run 31 | the flow of ad0149e from run 30's resized placement: -7.5 ps at placement, 0 gcells over after every global route, -26.4 ps at its end; its detailed route, bounded at 40 iterations (0f5b20b), was in its 28th iteration with 3 violations at this stop (an earlier unbounded route of the same global route kept 1 violation from the 35th iteration and had not ended after 3 h 40 min); its closure round, with the split of clock pins behind long tree wires (9ff3f6e), has not run | 2026-12-28-top-run31 (0f5b20b) |
 | `sculptor`, run 29 | `make signoff` from synthesis: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229) | 2026-12-27-signoff-gate (fd63c16) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
@@ -32,9 +33,12 @@ lists them with their figures. The top of record, the closure round on a
 top (`make top-fix`), has not been signed off under either rule.
 
 The flow at ad0149e also runs the repair on the legal placement twice, so
-that the placement meets its bar again (run 31, judged at global route);
-run 30 was made before that change (4b3b27a). The open items, with their
-figures and causes, are listed in `signoff/pending`.
+that the placement meets its bar again (run 31); run 30 was made before
+that change (4b3b27a). The closure round now also splits clock gate and
+register pins that hang behind long tree wires off their net, behind leaf
+buffers, against the clock slew miss (9ff3f6e); it was tried on run 30's
+database up to its detailed route, not yet routed. The open items, with
+their figures and causes, are listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -63,7 +67,7 @@ figures and causes, are listed in `signoff/pending`.
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 27 with its lanes: 32 chains, 51,517 flops, longest 1,972, 74,723 scan_out and 51,517 flop checks, no mismatch (74 minutes) | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 27, c3fa7ff |
 | Clock insertion / skew | 595 ps / 100 ps flat | routed run 27: 571.3 ps insertion, 169.8 ps skew (top registers 401.6 to 571.3 ps, the latest `u_distributor.head_data_q`; lanes 39.2 ps each); run 26: 532.1 and 148.2 ps | `make check-clock-flat`, run 27, c3fa7ff; run 26, 8e4e666 |
-| Clock slew | 60 ps at TT | top run 30: 121.6 ps at `u_distributor.head_beat_q[5]/CLK` (15 pins, on two tree nets of the north free branch); run 27: 48.3 ps (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff; lane sign-off, e852765 |
+| Clock slew | 60 ps at TT | top run 30: 121.6 ps at `u_distributor.head_beat_q[5]/CLK` (15 pins, on two tree nets of the north free branch); the closure round's split (9ff3f6e), tried on run 30's database before its route, took those nets' registers and two more nets' behind 9 leaf buffers, routed effect not measured; run 27: 48.3 ps (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off of run 30's flow database, 4b3b27a; split trial on run 30, 9ff3f6e (record 2026-12-28-top-run31); run 27, c3fa7ff; lane sign-off, e852765 |
 | Port-register skew | 45.45 ps at both levels | top run 30: 65.4 ps at SS (2 of 1,655 port registers), TT and FF pass; run 27: 87.1 ps at SS, 70.3 ps at TT, 63.3 ps at FF; the lane passes | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff; lane sign-off, e852765 |
 | Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 4.00% on VDD and 3.36% on VSS in run 30 (run 27: 3.34% and 3.36%); 4.39% in sum | lane sign-off e852765; top sign-off of run 30's flow database, 4b3b27a |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of 823dfa1, lane sign-off db14d50 |
