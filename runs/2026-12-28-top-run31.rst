@@ -44,9 +44,10 @@ stopped there. Since the closure round routes every signal net again, the
 flow's detailed route now ends after ``TOP_ROUTE_END_ITER`` (40) iterations
 (0f5b20b), and the route's digest includes that argument. Run 31's route
 was started again on that rule at 01:30 UTC, at ten threads, from the same
-global route (its digest was unchanged). It had 3 violations after its
-27th iteration, at 03:15 UTC, and was still running at this stop, so run 31
-has no routed database yet.
+global route (its digest was unchanged). It ended after its 40th iteration
+with the same one violation, in 1 h 52 min (peak 28,720,832 KB in the
+flow's log), and ``5_route.odb`` was written with its digest at 03:22 UTC.
+The flow's finish (final report and GDS) was running at this stop.
 
 Clock sinks behind long tree wires (9ff3f6e)
 --------------------------------------------

@@ -603,12 +603,12 @@ the fix.
      - 2026-12-27-top-run30
    * - top run 31, placement repair rounds, from run 30's resized placement (ten threads; a trial at four threads gave the same figures)
      - ad0149e (run at 5644e93; route at 0f5b20b)
-     - detailed route (bounded at 40 iterations), running at this stop
+     - detailed route (bounded at 40 iterations); finish running at this stop
      - -7.5 at placement; -26.4 at global route after the late repair
      - -39 at global route
      - -24.5 at global route
      - 0 after every route
-     - 3 after the 27th iteration; the unbounded route of 15b4585: 1 from the 35th to the 53rd, stopped
+     - 1 after the 40th iteration (1 h 52 min, peak 28,720,832 KB); the unbounded route of 15b4585: 1 from the 35th to the 53rd, stopped
      - n/a
      - 2026-12-27-top-run30, 2026-12-28-top-run31
 
