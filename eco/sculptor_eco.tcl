@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/common/edge_pins.tcl
 source $::env(PROJECT_DIR)/eco/cell_changes.tcl
+source $::env(PROJECT_DIR)/eco/estimates.tcl
 
 proc report_slack {when} {
   foreach corner $::env(CORNERS) {
@@ -296,6 +297,7 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
     }
     puts "eco: corner $corner reads $spef"
     read_spef -corner $corner $spef
+    dict set ::eco_spefs $corner $spef
   }
 
   # The port budgets count from the built tree's mean arrival, which the SDC measures as it is read.
@@ -416,19 +418,10 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_pins.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   est::set_parasitics_src placement
 
-  # The cells on the moved pins' nets are moved one site and back, so that those nets are estimated
-  # again for the new pins once repair begins. The report below still shows the base's extraction.
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  # The moved pins' nets are estimated for their new pins (estimate_changed_nets).
+  set changed_nets {}
   foreach name $moved_pins {
-    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $site_width}] $y
-      $inst setLocation $x $y
-    }
+    lappend changed_nets [[[$block findBTerm $name] getNet] getName]
   }
   # slow clock sinks behind long wires
   # The tree builder hangs some registers on a long net of the tree, whose wire sets their slew, and a
@@ -439,9 +432,9 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
   # buffers at their middle (flow/top/clock_split.tcl), while its buffers and the tree below them stay on
   # it. Slow pins whose slew is mostly the driver's own are left, since that share shrinks at TT. The split
   # comes after the global route above, whose routing of new nets drops the extraction of every other
-  # net, and its cells are moved one site and back so that the split nets are estimated from placement.
-  # The new buffers count as added cells, and the moved pins' cells as rewired. Only the closure round
-  # sets it, since a revision keeps its base's tree.
+  # net, and the split nets and the buffers' new nets are estimated from placement. The new buffers count
+  # as added cells, and the moved pins' cells as rewired. Only the closure round sets it, since a revision
+  # keeps its base's tree.
   set split_buffers {}
   set split_sinks {}
   if {[env_var_exists_and_non_empty ECO_CLOCK_SPLIT_SLEW]} {
@@ -499,16 +492,16 @@ if {[env_var_equals ECO_RESUME_ROUTE 1]} {
     }
     set split_buffers $::clock_split_buffers
     foreach name $split_buffers {
-      [[[$block findInst $name] findITerm Y] getNet] setDoNotTouch 1
+      set output [[[$block findInst $name] findITerm Y] getNet]
+      $output setDoNotTouch 1
+      lappend changed_nets [$output getName]
     }
-    foreach name [concat $split_buffers $split_sinks] {
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $site_width}] $y
-      $inst setLocation $x $y
-    }
+    lappend changed_nets {*}$split_nets
     puts "eco: clock sinks split off [llength $split_nets] nets behind [llength $split_buffers]\
       $::env(CLOCK_LEAF_BUFFER): [lsort $split_nets]"
+  }
+  if {[llength $changed_nets]} {
+    puts "eco: [estimate_changed_nets $block $changed_nets] nets changed outside repair estimated from placement"
   }
   report_slack "pins moved"
 

@@ -189,3 +189,21 @@ checks-rev:
 			TOP_SCAN_ODB=$(REV_TOP_FINAL).odb TOP_SCAN_OUT=build/top_rev/scan_shift || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "checks-rev: failed:$$failed"; exit 1; }
+
+# Nets that the round changes outside repair must be timed on placement estimates, the rest on the base's
+# extraction (eco/estimates.tcl). The probe moves lane output pins on the lane's routed database, as the
+# revision moves its sideband pins; the bad run leaves out the estimate and must fail.
+.PHONY: eco-estimates-probe eco-estimates-probe-bad
+PROBE_PORTS ?= rs_data[*]
+PROBE_CONTROL ?= pmax_data[0]
+eco_probe = $(call orfs,lane) WORK_HOME=$(PROJECT_DIR)/build/eco_probe RESULTS_DIR=$(PROJECT_DIR)/build/eco_probe/results \
+	LOG_DIR=$(PROJECT_DIR)/build/eco_probe/logs REPORTS_DIR=$(PROJECT_DIR)/build/eco_probe/reports \
+	OBJECTS_DIR=$(PROJECT_DIR)/build/eco_probe/objects NUM_CORES=2 \
+	run RUN_SCRIPT=$(PROJECT_DIR)/eco/estimates_probe.tcl PROBE_ODB=$(PROJECT_DIR)/$(LANE_RECORD).odb \
+	PROBE_SPEF=$(PROJECT_DIR)/$(LANE_RECORD).spef PROBE_SDC=$(PROJECT_DIR)/$(LANE_RECORD).sdc \
+	PROBE_PORTS="$(PROBE_PORTS)" PROBE_CONTROL="$(PROBE_CONTROL)"
+eco-estimates-probe:
+	$(eco_probe) PROBE_ESTIMATE=1 RUN_LOG_NAME_STEM=estimates_probe
+eco-estimates-probe-bad:
+	! $(eco_probe) PROBE_ESTIMATE=0 RUN_LOG_NAME_STEM=estimates_probe_bad
+	grep -q '^probe: FAIL' build/eco_probe/logs/estimates_probe_bad.log

@@ -134,12 +134,77 @@ that edge. The row now states those cycles (d9236ca, 8ef426c). No
 simulation was run for this; the testbench does not check these cycles
 (``signoff/pending``, ``interface_reset_bounds``).
 
+Finish and closure round on run 31
+----------------------------------
+
+The finish of run 31 (final report and GDS) ended at 03:52 UTC. The flow's
+own drop analysis in its final report read 6.58% on VDD and 2.48% on VSS at
+the slow corner; sign-off's figure is the one that the limit judges, and it
+has not been read for run 31. ``make top-fix`` (the closure round) then
+started on it at 03:52 UTC, at two threads for its repair. From its log:
+
+.. code-block:: text
+
+   eco base, slow: setup WNS -66.8 ps TNS -10158.9 ps, hold WNS 19.1 ps
+   eco base, fast: setup WNS 148.8 ps, hold WNS -28.8 ps TNS -1564.8 ps
+   eco: 76 clock nets with clock gate or register pins over 45 ps, 4 of them with such a pin behind a long wire
+   eco: clock net clknet_3_3_0_clk_trunk_north_free_net: _72015_ at 115.7 ps against 17.1 ps at its driver, 62.1 um away
+   eco: clock net clknet_3_2_0_clk_trunk_north_free_net: 53.5 ps against 21.0 ps, 42.7 um away
+   eco: clock net clknet_3_1_0_clk_trunk_north_free_net: 46.6 ps against 24.7 ps, 53.8 um away
+   eco: clock net clknet_leaf_6_clk_trunk_south_west_gated_net: a clock gate of u_scale_queue at 56.2 ps
+     against 35.9 ps, 36.8 um away
+   eco: clock sinks split off 4 nets behind 9 BUFx12_ASAP7_75t_SL
+   eco pins moved, slow: setup WNS -66.8 ps TNS -9910.8 ps
+   eco repaired, slow: setup WNS -8.3 ps TNS -12.6 ps, hold WNS 20.2 ps
+   eco repaired, fast: hold WNS 3.0 ps
+   eco: 495 added, 591 resized, 102 moved, 1086 changed of 69114 standard cells (1.57%, budget 2764)
+   eco: wires removed from 1653 nets
+
+The guides of the whole design were written by 03:59 UTC, and the detailed
+route of every signal net started at about 04:00 UTC at ten threads, with
+the router's own iteration count. Violations by iteration, read from its
+log while it ran:
+
+.. code-block:: text
+
+   0th 37,500 (17 min)   4th 965   7th 688   15th 85   17th 77 (05:31 UTC)
+
+The machine was replaced while the route ran, and its build folder with
+every database and log of runs 30 and 31 was lost. The figures above were
+read from those logs while they existed; none can be read again.
+
+Late revision on run 30, before its detailed route
+--------------------------------------------------
+
+The question left open above (whether the revision's repair reads the
+unchanged nets without their extraction after the global route of the moved
+pins' nets) was tried on run 30's flow database with its sign-off
+parasitics, with the revision's settings and ``REV_STOP_BEFORE_ROUTE=1``,
+at two threads. The global route laid the 90 moved ``sb_*`` nets
+(5,408 um) and nothing else. Its report after the pins' move equals the
+base's to the last digit at both corners (slow setup -62.0 ps, TNS
+-5,150.9 ps, hold -8.1 ps; fast hold -16.6 ps), so the unchanged nets kept
+their extraction there. The worst slacks of paths from and to the
+``sb_*`` ports, though, read the same before and after repair (setup 61.6
+and 205.1 ps, hold 20.2 and 42.0 ps), which suggests that the repair timed
+the moved pins' nets on the base's extraction, not on estimates for their
+new pins; this was not proven. The round repaired the rest to -3.6 ps and
++21.9 ps at SS and +3.1 ps hold at FF with 532 cells changed (0.77%). The
+run was stopped in its guide step.
+
+Run 32: ``make signoff`` from an empty build folder
+---------------------------------------------------
+
+On the new machine ``make signoff NUM_CORES=10 SIGNOFF_JOBS=3`` was started
+at cd5b878 from an empty build folder (run 32). Its lane and top are the
+flow of that commit from synthesis; its results are in record
+2026-12-28-top-run32.
+
 Not done
 --------
 
-The closure round on run 31 with the clock sink split, its route, and the
-top's sign-off on that database of record with the top's own checks; the
-revision, its sign-off and the hand-off views. The split's routed effect
-on clock slew and port skew is not measured. Whether the late revision's
-repair reads the unchanged nets without their extraction after its global
-route of the moved pins' nets was not checked.
+The detailed route of the closure round on run 31, and so its sign-off,
+its own checks, the revision on it and the hand-off views: run 31 was lost
+with the machine. The split's routed effect on clock slew and port skew is
+not measured. Whether the late revision's repair times the moved pins'
+nets on the base's extraction is not settled.

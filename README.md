@@ -177,6 +177,7 @@ that step again).
 | `make top-lane-abstract` | gives the routed top the lane's final abstract and routes again the nets that reach into it |
 | `make top-congestion-picture`, `top-picture`, `routed-pictures` | congestion, placement and routed pictures under `runs/` |
 | `make top-rev`, `check-eco-changes`, `signoff-lane-rev`, `signoff-top-rev` | the late revision by ECO on the top's database of record in `build/top_rev`, its changed-cell count and the sign-off runs of both revisions |
+| `make eco-estimates-probe`, `eco-estimates-probe-bad` | on the lane's routed database, moves lane output pins as the revision moves its own and checks that the ECO script times their nets on placement estimates and every other net on its extraction; the bad run leaves the estimate out and must fail |
 | `make eco-sdc` | the revision's SDC, generated from the base's into `eco/` |
 | `make handoff` (`HANDOFF_REVISIONS=base`) | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of each revision and level in `build/handoff` |
 | `TRIAL=_x` | runs a level's flow in `build/LEVEL_x`, from results copied there |
