@@ -68,7 +68,46 @@ report after the move. With it (``make eco-estimates-probe``):
    probe: 0 of 88 moved nets keep their extracted wire capacitance; control net pmax_data[0] 0.8516 fF, extracted 0.8516 fF
    probe: PASS
 
+Top, flow
+---------
+
+Run 32 is the flow of cd5b878 from synthesis at ten threads. It read
+run 31's figures to the last digit at placement (-7.49 ps, TNS -15.62 ps
+after the second legalization) and at the end of global route (-26.35 ps,
+TNS -38.64 ps, hold -24.54 ps). Its detailed route ended after its 40th
+iteration with 1 violation, in 2 h 13 min (peak 28,341,196 KB), and
+``top-final`` passed at 10:26 UTC.
+
+Closure round on run 32, routed
+-------------------------------
+
+``make top-fix`` (in ``make signoff``) read the base as on run 31 (slow
+setup -66.8 ps, TNS -10,158.9 ps; fast hold -28.8 ps) and split the same 4
+clock nets behind 9 buffers. With the split nets and the buffers' nets now
+estimated, its log reads:
+
+.. code-block:: text
+
+   eco: 13 nets changed outside repair estimated from placement
+   eco pins moved, slow: setup WNS -66.8 ps TNS -9872.1 ps, hold WNS -1.9 ps TNS -1.9 ps
+   eco repaired, slow: setup WNS -8.3 ps TNS -12.6 ps, hold WNS 39.3 ps TNS 0.0 ps
+   eco repaired, fast: setup WNS 178.6 ps TNS 0.0 ps, hold WNS 3.0 ps TNS 0.0 ps
+   eco: 502 added, 0 removed, 499 resized, 101 moved, 1001 changed of 69114 standard cells (1.45%, budget 2764)
+   eco: 0 routing violations left
+   eco revision, slow: setup WNS -44.7 ps TNS -1970.7 ps, hold WNS 18.0 ps TNS 0.0 ps
+   eco revision, fast: setup WNS 112.8 ps TNS 0.0 ps, hold WNS -18.5 ps TNS -2002.7 ps
+
+The slow hold miss after the split (-1.9 ps) did not show on run 31, where
+the split nets had no estimate. The route of every signal net ended on 0
+violations; on the round's own extraction it took back 36 ps of setup at
+SS and 21.5 ps of hold at FF. So the routed round is better than its base
+on setup (-44.7 against -66.8 ps) and on FF hold (-18.5 against -28.8 ps),
+and misses both. Its finish was running at this stop.
+
 Not done
 --------
 
-Recorded below as they come.
+The sign-off of the closure round on run 32 (the top of record) at both
+levels, the top's own checks and scan shift on it, the revision and its
+sign-off, and the hand-off views. The cause of the route's loss of setup
+and hold against the repair's estimates is not found.

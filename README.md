@@ -22,6 +22,7 @@ The design is **not signed off**, and release 1.0 has not been made.
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
 | `sculptor`, run 30 | on the current lane views, with the channel mouths cleared: 0 gcells over after every global route, routed with 0 violations; the sign-off run on the flow's database (before the closure round) gives SIGNOFF FAIL: setup -62.0 ps at SS (404 endpoints), hold -16.6 ps at FF, the shift mode's hold -8.6 ps at SS (`scan_en` into 4 SE pins), clock slew 121.6 ps at TT (15 pins), port skew 65.4 ps, 29 slew pins, IR 4.00%, and three record figures that no row names; 25 checks pass, DRC, LVS and gate-level runs among them | 2026-12-27-top-run30 (4b3b27a) |
 | `sculptor`, run 31 | the flow of ad0149e from run 30's resized placement: -7.5 ps at placement, 0 gcells over after every global route, -26.4 ps at its end; its detailed route, bounded at 40 iterations (0f5b20b), ended with 1 violation (an M3 spacing to VSS) in 1 h 52 min at ten threads (an earlier unbounded route of the same global route kept that violation from the 35th iteration and had not ended after 3 h 40 min); its finish was running at this stop; its closure round, with the split of clock pins behind long tree wires (9ff3f6e), has not run | 2026-12-28-top-run31 (0f5b20b) |
+| `sculptor`, run 32 | `make signoff` from an empty build folder on a new machine (cd5b878): run 31's figures to the last digit up to global route, routed with 1 violation; its closure round with the split nets estimated (ce2b924), routed with 0 violations, reads setup -44.7 ps at SS and hold -18.5 ps at FF on its own extraction (base -66.8 and -28.8 ps, 1,001 cells, 1.45%); not yet signed off | 2026-12-28-top-run32 (ce2b924) |
 | `sculptor`, run 29 | `make signoff` from synthesis: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229) | 2026-12-27-signoff-gate (fd63c16) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
