@@ -195,8 +195,12 @@ lane-scan-shift-bad:
 	scripts/scan_shift.sh lane --bad swap
 	scripts/scan_shift.sh lane --bad break
 TOP_SCAN_OUT ?= build/top/scan_shift
+# The ECO rounds keep the chains that the flow stitched, so their databases are checked against the flow's
+# chain report.
+TOP_SCAN_REPORT ?= build/top/reports/scan_chains.txt
 top-scan-shift:
-	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_LANE_ODB=$(LANE_SCAN_ODB) SCAN_OUT=$(TOP_SCAN_OUT) scripts/scan_shift.sh top
+	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_LANE_ODB=$(LANE_SCAN_ODB) SCAN_OUT=$(TOP_SCAN_OUT) SCAN_REPORT=$(TOP_SCAN_REPORT) \
+		scripts/scan_shift.sh top
 
 .PHONY: routed-pictures top-check-place top-timing top-early top-lane-abstract top-do-grt top-congestion-picture
 top-check-place:

@@ -162,11 +162,11 @@ check-eco-changes-bad:
 REV_SIGNOFF_ARGS ?=
 REV_LANE_SIGNOFF_ARGS ?=
 signoff-lane-rev:
-	signoff run signoff/sculptor_lane_eco.toml $(REV_LANE_SIGNOFF_ARGS) --out build/signoff/sculptor_lane_eco -j $(REV_THREADS)
+	signoff run signoff/sculptor_lane_eco.toml $(REV_LANE_SIGNOFF_ARGS) --out build/signoff/sculptor_lane_eco -j $(NUM_CORES)
 	$(call signoff_verdict,build/signoff/sculptor_lane_eco)
 signoff-top-rev:
 	signoff run signoff/sculptor_eco.toml -D record=$(patsubst %/,%,$(dir $(TOP_REV_BASE))) $(REV_SIGNOFF_ARGS) \
-		--out build/signoff/sculptor_eco -j $(REV_THREADS)
+		--out build/signoff/sculptor_eco -j $(NUM_CORES)
 	$(call signoff_verdict,build/signoff/sculptor_eco)
 signoff-rev:
 	@passed=0; failed=0; failures=""; \

@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: scripts/scan_shift.sh lane|top [--bad swap|break|missing|truncated]
-# SCAN_ODB (and SCAN_LANE_ODB at the top) name the databases; the placed ones are the default.
+# SCAN_ODB (and SCAN_LANE_ODB at the top) name the databases; the placed ones are the default. SCAN_REPORT
+# names the chain report of SCAN_ODB, by default the one in the reports folder beside its results.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -55,7 +56,7 @@ if [ "$level" = top ]; then
     blocks+=(--block "u_lane$lane=$((lane * 6)):$out/lane.v:$lane_report")
   done
 fi
-report=$(dirname "$(dirname "$odb")")/reports/scan_chains.txt
+report=${SCAN_REPORT:-$(dirname "$(dirname "$odb")")/reports/scan_chains.txt}
 
 # bad reports: the last chain left out, or the report cut inside its first chain
 planted=()
