@@ -603,7 +603,7 @@ the fix.
      - 2026-12-27-top-run30
    * - top run 31, placement repair rounds, from run 30's resized placement (ten threads; a trial at four threads gave the same figures)
      - ad0149e (run at 5644e93; route at 0f5b20b)
-     - detailed route (bounded at 40 iterations); finish running at this stop
+     - detailed route (bounded at 40 iterations); its finish was lost with the machine
      - -7.5 at placement; -26.4 at global route after the late repair
      - -39 at global route
      - -24.5 at global route
@@ -611,6 +611,36 @@ the fix.
      - 1 after the 40th iteration (1 h 52 min, peak 28,720,832 KB); the unbounded route of 15b4585: 1 from the 35th to the 53rd, stopped
      - n/a
      - 2026-12-27-top-run30, 2026-12-28-top-run31
+   * - lane built again from an empty build folder (run 32's lane, ten threads)
+     - cd5b878
+     - GDS, SIGNOFF PASS
+     - +6.1 at SS
+     - 0
+     - +7.3 at FF
+     - n/a
+     - 0
+     - 6,277.6
+     - 2026-12-28-top-run32
+   * - top run 32, make signoff from an empty build folder on a new machine (ten threads)
+     - cd5b878
+     - GDS (the flow's database, not signed off)
+     - -7.5 at placement; -26.4 at global route after the late repair
+     - -39 at global route
+     - -24.5 at global route
+     - 0 after every route
+     - 1 after the 40th iteration (2 h 13 min, peak 28.3 GB)
+     - n/a
+     - 2026-12-28-top-run32
+   * - closure round on run 32, the top of record (every signal net routed again, ten threads)
+     - ce2b924
+     - GDS, SIGNOFF OPEN
+     - -8.3 before the route; -44.7 routed (sign-off)
+     - -482 routed (sign-off)
+     - -8.0 at FF routed (sign-off); +3.0 before the route
+     - n/a
+     - 0
+     - 11,296 (sign-off cell area); 1,001 cells changed (1.45%)
+     - 2026-12-28-top-run32, 2026-12-28-top-record
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -2,19 +2,19 @@ name,figure,value
 sculptor,bench_cycles_per_tile,128
 sculptor,bench_cycles_per_tile_a,128
 sculptor,bench_cycles_per_tile_b,128
-sculptor,cell_area_um2,10722
+sculptor,cell_area_um2,11296.1
 sculptor,core_area_um2,130006
 sculptor,die_area_um2,131601
-sculptor,excepted_endpoints,1172
-sculptor,exceptions,14
-sculptor,hold_slack_ns,-0.039269
+sculptor,excepted_endpoints,46371
+sculptor,exceptions,15
+sculptor,hold_slack_ns,-0.007984
 sculptor,max_delays_ns,10.909
 sculptor,period_ns,0.909
-sculptor,power_mw,273.381
-sculptor,setup_slack_ns,-0.160567
-sculptor,synth_cells,45526
-sculptor,timed_endpoints,68805
-sculptor,wire_length_um,1.563e+06
+sculptor,power_mw,274.235
+sculptor,setup_slack_ns,-0.044665
+sculptor,synth_cells,47056
+sculptor,timed_endpoints,83890
+sculptor,wire_length_um,1.35113e+06
 sculptor_lane,bench_cycles_per_tile,128
 sculptor_lane,bench_cycles_per_tile_a,128
 sculptor_lane,bench_cycles_per_tile_b,128

@@ -11,7 +11,7 @@ on an 88-bit sideband and control sits behind APB. The block is one top level
 32 SRAMs in all. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Routed top of run 30, 444 x 296 um, from the flow's final report](runs/top_routed.png)
+![Routed top of record (run 32's closure round), 444 x 296 um, from the round's final report](runs/top_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made.
 
@@ -21,25 +21,17 @@ The design is **not signed off**, and release 1.0 has not been made.
 | `sculptor`, run 27 | built in make's order on the lane's final views and routed with 0 violations; sign-off fails on setup -60.9 ps at SS (1,258 endpoints), hold -25.8 ps at FF, port skew 87.1 ps, 43 slew pins and IR 3.36%; macros, clock slew, LVS, DRC, routing, equivalence and gate-level runs pass | 2026-12-27-top-run27 (c3fa7ff) |
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
 | `sculptor`, run 30 | on the current lane views, with the channel mouths cleared: 0 gcells over after every global route, routed with 0 violations; the sign-off run on the flow's database (before the closure round) gives SIGNOFF FAIL: setup -62.0 ps at SS (404 endpoints), hold -16.6 ps at FF, the shift mode's hold -8.6 ps at SS (`scan_en` into 4 SE pins), clock slew 121.6 ps at TT (15 pins), port skew 65.4 ps, 29 slew pins, IR 4.00%, and three record figures that no row names; 25 checks pass, DRC, LVS and gate-level runs among them | 2026-12-27-top-run30 (4b3b27a) |
-| `sculptor`, run 31 | the flow of ad0149e from run 30's resized placement: -7.5 ps at placement, 0 gcells over after every global route, -26.4 ps at its end; its detailed route, bounded at 40 iterations (0f5b20b), ended with 1 violation (an M3 spacing to VSS) in 1 h 52 min at ten threads (an earlier unbounded route of the same global route kept that violation from the 35th iteration and had not ended after 3 h 40 min); its finish was running at this stop; its closure round, with the split of clock pins behind long tree wires (9ff3f6e), has not run | 2026-12-28-top-run31 (0f5b20b) |
-| `sculptor`, run 32 | `make signoff` from an empty build folder on a new machine (cd5b878): run 31's figures to the last digit up to global route, routed with 1 violation; its closure round with the split nets estimated (ce2b924), routed with 0 violations, reads setup -44.7 ps at SS and hold -18.5 ps at FF on its own extraction (base -66.8 and -28.8 ps, 1,001 cells, 1.45%); not yet signed off | 2026-12-28-top-run32 (ce2b924) |
+| `sculptor`, run 31 | the flow of ad0149e from run 30's resized placement: -7.5 ps at placement, 0 gcells over after every global route, -26.4 ps at its end; its detailed route, bounded at 40 iterations (0f5b20b), ended with 1 violation (an M3 spacing to VSS) in 1 h 52 min at ten threads (an earlier unbounded route of the same global route kept that violation from the 35th iteration and had not ended after 3 h 40 min); its databases were lost with the machine, and run 32 repeats it | 2026-12-28-top-run31 (0f5b20b) |
+| `sculptor`, top of record | run 32's closure round (ce2b924), routed with 0 violations; its sign-off run in `make signoff` gives SIGNOFF OPEN: setup -44.7 ps at SS (41 endpoints), hold -8.0 ps at FF in both modes (83 endpoints), port skew 71.8 ps at SS, 2 slew pins, IR 3.97% (VDD) and 3.36% (VSS), and the record figures of run 18, each on its row of `signoff/pending`; clock slew (40.1 ps at TT), `scan_en` in the shift mode, LVS, DRC, routing, macros, equivalence and gate-level runs pass | 2026-12-28-top-record (b4f9836) |
 | `sculptor`, run 29 | `make signoff` from synthesis: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229) | 2026-12-27-signoff-gate (fd63c16) |
 | late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
 
 A sign-off step passes on SIGNOFF PASS alone, and each pending row names
-the items that fail. Run 30's sign-off of its flow database, run by hand
-beside `make signoff`, is the first top sign-off under the item-keyed rows;
-its misses that no row named failed the run, and `signoff/pending` now
-lists them with their figures. The top of record, the closure round on a
-top (`make top-fix`), has not been signed off under either rule.
-
-The flow at ad0149e also runs the repair on the legal placement twice, so
-that the placement meets its bar again (run 31); run 30 was made before
-that change (4b3b27a). The closure round now also splits clock gate and
-register pins that hang behind long tree wires off their net, behind leaf
-buffers, against the clock slew miss (9ff3f6e); it was tried on run 30's
-database up to its detailed route, not yet routed. The open items, with
-their figures and causes, are listed in `signoff/pending`.
+the items that fail. The top of record is the closure round on run 32
+(`make top-fix`). The sign-off run on it in `make signoff` gives SIGNOFF
+OPEN, with every miss on its row of `signoff/pending`, so it is not signed
+off. The open items, with their figures and causes, are
+listed there.
 
 ## Targets and measured figures
 
@@ -52,28 +44,28 @@ their figures and causes, are listed in `signoff/pending`.
 | Lane routed, func | setup and hold >= 0 at SS and FF | setup +6.1 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS; the same to the last digit when built again on two later machines | lane sign-off in `make signoff`, 426eab1 (record 2026-12-27-signoff-gate); lane sign-off, e852765 |
 | Lane routed, shift | setup and hold >= 0 at SS and FF | setup +3.66 ns at SS (`scan_en` +3.95 ns into a clock gate's SE), hold +16.4 ps at SS and +7.3 ps at FF | lane sign-off in `make signoff`, 426eab1 |
 | Lane gate-level runs | pass from every start | 24 of 24 from zeros, two random starts and ones | lane sign-off, e852765 |
-| Top gate-level runs | pass from every start | 24 of 24 on the final netlist of run 30 (and of runs 27, 26 and 18) | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff |
-| Top global route | no overflow | run 30: 0 gcells after the first route, the hold passes' route and the late setup repair, -20.9 ps after it, and the detailed router ended on 0 violations after its 32nd iteration (1 h 35 min at ten threads); run 31: 0 gcells after every route, -26.4 ps (TNS -39 ps), hold -24.5 ps, not yet routed; run 29: 150 gcells after the hold passes' route, stopped on GRT-0229; run 27: 8 gcells | top run 30, 4b3b27a; run 31, ad0149e; run 29, fd63c16; run 27, c3fa7ff |
-| Top routed, func | setup and hold >= 0 at SS and FF | run 30 before the closure round: setup -62.0 ps at SS (404 of 33,736 endpoints, `u_scale_merge.scale_data[268]` into lane 0), hold -16.6 ps at FF (21 endpoints, `u_distributor.head_beat_q`); the round on run 30 read -3.6 ps and +3.1 ps at FF before its route; run 27: setup -60.9 ps at SS (1,258 of 33,729 endpoints, the scale merge's capture registers to `scale_data`), hold -13.2 ps at SS (1 endpoint, `scan_in[29]`), -25.8 ps at FF (144 endpoints, `ing_data[265]` to `head_data_q[265]`); the ECO round on run 26, routed: -72.9 ps and +4.3 ps at FF (base -98.7 and -6.9 ps); the round on run 27, routed: -68.9 ps (TNS -1,621 ps against -18,984 ps) and -7.8 ps at FF (-8.1 ps and +3.0 ps before its route) | top sign-off of run 30's flow database, 4b3b27a; top sign-off, run 27, c3fa7ff; ECO round on run 26, 941f9a6; on run 27, 941f9a6 |
-| Top routed, shift | setup and hold >= 0 at SS and FF | run 30 before the closure round: hold -8.6 ps at SS and -5.7 ps at TT (`scan_en` into the SE pins of `special_q[0]` to `[3]`), -16.6 ps at FF (24 endpoints, as in func); setup passes | top sign-off of run 30's flow database, 4b3b27a |
-| Top LVS | no short, no open | LVS passes on run 30 (and on runs 27 and 26) | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff |
+| Top gate-level runs | pass from every start | 24 of 24 on the final netlist of the top of record (run 32's closure round, ce2b924) (and of runs 30, 27, 26 and 18) | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a |
+| Top global route | no overflow | run 32 (the flow of cd5b878 from an empty build folder): 0 gcells after every route, -26.4 ps (TNS -39 ps) and hold -24.5 ps at its end, and the detailed router, bounded at 40 iterations, ended with 1 violation (2 h 13 min at ten threads, 28.3 GB); the closure round's route of every signal net ended on 0 violations; run 30: 0 gcells after every route, 0 violations after the 32nd iteration; run 29: 150 gcells after the hold passes' route, stopped on GRT-0229 | top run 32, cd5b878 (record 2026-12-28-top-run32); run 30, 4b3b27a; run 29, fd63c16 |
+| Top routed, func | setup and hold >= 0 at SS and FF | top of record (run 32's closure round, ce2b924): setup -44.7 ps at SS (41 of 33,736 endpoints, `u_scale_merge.row_slot[1]` to the enable of a clock gate clone of `u_scale_queue` slot 1), +115.4 ps at TT, +165.4 ps at FF; hold -8.0 ps at FF (83 endpoints, `u_bank_writer.g_fifo[0]` head to `bank_write_data[13]`), +29.1 ps at SS; the round's repair read -8.3 ps and +3.0 ps at FF before its route, against its base's -66.8 and -28.8 ps; run 30 before any round: -62.0 ps and -16.6 ps at FF; the round on run 27, routed: -68.9 ps and -7.8 ps at FF | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a; round on run 27, 941f9a6 |
+| Top routed, shift | setup and hold >= 0 at SS and FF | top of record (run 32's closure round, ce2b924): setup +358.4 ps at SS, hold +29.1 ps at SS and +13.4 ps at TT with `scan_en` timed, -8.0 ps at FF on the functional path of the func mode (83 endpoints); run 30 before the round: -8.6 ps at SS (`scan_en` into 4 SE pins) | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a |
+| Top LVS | no short, no open | LVS passes on the top of record (run 32's closure round, ce2b924) (and on runs 30, 27 and 26) | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a |
 | Lane utilization at start | 54% | 54.6% (63.8% final) | lane floorplan 7613f3b, lane sign-off 24ec023 |
 | Channels between lanes | at most 12 um | 11.88 um | top floorplan, 810b663 |
-| Free M7 tracks at the top | at least a third | 66.6% of M7 tracks free, no shape inside the 6 bands (routed run 27) | `make check-m7-tracks`, run 27, c3fa7ff |
+| Free M7 tracks at the top | at least a third | 65.2% of M7 tracks free, no shape inside the 6 bands (top of record (run 32's closure round, ce2b924)) | `make check-m7-tracks` in `make signoff`, cd5b878 |
 | Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
-| SLVT cells | at most 35% | 6.6% of all cells (top 8.4%, lane 5.8%, final netlists of run 27) | `make check-slvt`, run 27, c3fa7ff |
+| SLVT cells | at most 35% | 6.9% of all cells (top 9.1%, lane 5.8%, final netlists of the top of record (run 32's closure round, ce2b924)) | `make check-slvt` in `make signoff`, cd5b878 |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
 | Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not made on a top of the current RTL; on run 18 (which predates review row S8): 90 `sb_*` pins on the east edge, 42 cells changed (0.06%), its route ended on the base's 2 M5 shorts; lane revision SIGNOFF PASS (29 checks) | revision rounds on run 18, e4541b3 (record 2026-12-26-revision-reroute); lane revision sign-off, a7d7c79 |
-| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the current RTL (44,212 without buffers and ties) | top sign-off, run 27, c3fa7ff |
+| Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the current RTL (44,212 without buffers and ties); 69,616 placed in the top of record (run 32's closure round, ce2b924) | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record) |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
 | Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 27 with its lanes: 32 chains, 51,517 flops, longest 1,972, 74,723 scan_out and 51,517 flop checks, no mismatch (74 minutes) | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 27, c3fa7ff |
-| Clock insertion / skew | 595 ps / 100 ps flat | routed run 27: 571.3 ps insertion, 169.8 ps skew (top registers 401.6 to 571.3 ps, the latest `u_distributor.head_data_q`; lanes 39.2 ps each); run 26: 532.1 and 148.2 ps | `make check-clock-flat`, run 27, c3fa7ff; run 26, 8e4e666 |
-| Clock slew | 60 ps at TT | top run 30: 121.6 ps at `u_distributor.head_beat_q[5]/CLK` (15 pins, on two tree nets of the north free branch); the closure round's split (9ff3f6e), tried on run 30's database before its route, took those nets' registers and two more nets' behind 9 leaf buffers, routed effect not measured; run 27: 48.3 ps (run 26: 209.5 ps on 19 pins); the lane passes | top sign-off of run 30's flow database, 4b3b27a; split trial on run 30, 9ff3f6e (record 2026-12-28-top-run31); run 27, c3fa7ff; lane sign-off, e852765 |
-| Port-register skew | 45.45 ps at both levels | top run 30: 65.4 ps at SS (2 of 1,655 port registers), TT and FF pass; run 27: 87.1 ps at SS, 70.3 ps at TT, 63.3 ps at FF; the lane passes | top sign-off of run 30's flow database, 4b3b27a; run 27, c3fa7ff; lane sign-off, e852765 |
-| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 4.00% on VDD and 3.36% on VSS in run 30 (run 27: 3.34% and 3.36%); 4.39% in sum | lane sign-off e852765; top sign-off of run 30's flow database, 4b3b27a |
+| Clock insertion / skew | 595 ps / 100 ps flat | top of record (run 32's closure round, ce2b924): 575.9 ps insertion (`u_distributor.tile_kind_q`), 204.0 ps skew (top registers 371.9 to 575.9 ps; lanes 39.2 ps each); routed run 27: 571.3 and 169.8 ps | `make check-clock-flat` in `make signoff`, cd5b878; run 27, c3fa7ff |
+| Clock slew | 60 ps at TT | top of record (run 32's closure round, ce2b924): 40.1 ps at `u_scale_queue.release_index[1]/CLK`, 0 of 13,920 pins over, after the round's split of 4 tree nets behind 9 leaf buffers; run 30 before it: 121.6 ps (15 pins); the lane passes | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a; lane sign-off, e852765 |
+| Port-register skew | 45.45 ps at both levels | top of record (run 32's closure round, ce2b924): 71.8 ps at SS (67 of 1,655 port registers, `u_distributor.accept_last_q`), 50.5 ps at TT, 51.9 ps at FF; run 30: 65.4 ps at SS, TT and FF passing; the lane passes | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a; lane sign-off, e852765 |
+| Static IR drop | 1.5% a level, 3% in all | lane 0.39% (2.7 mV); top 3.97% on VDD (27.8 mV) and 3.36% on VSS in the top of record (run 32's closure round, ce2b924) (run 30: 4.00% and 3.36%); 4.36% in sum | lane sign-off e852765; top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record) |
 | Coverage, top / lane | 90% lines and branches | 100% / 99.4%, 100% / 100% | top coverage on the RTL of 823dfa1, lane sign-off db14d50 |
 | Mutants, top / lane | 85% of 30 and 70% of 20 | top 28 of 30 (93.3%) and 18 of 20; lane 30 of 30 and 19 of 20 | top mutants on the RTL of 823dfa1; lane sign-off e852765 |
-| Flat timing, both levels | setup and hold >= 0, every mode and corner | routed run 27 with four lanes: func SS setup -263.7 ps (1,485 endpoints, `u_scale_merge.scale_data[303]` to lane 0's `pending_cols_q[303]`, 533 ps in the lane's input hold cell behind a 73.7 fF top net), func SS hold -2.8 ps, func FF hold -34.2 ps (186 endpoints); the shift mode passes (hold +42.2 ps SS, +2.9 ps FF) | `make check-flat-timing`, run 27, c3fa7ff |
+| Flat timing, both levels | setup and hold >= 0, every mode and corner | top of record (run 32's closure round, ce2b924) with four lanes: func SS setup -44.7 ps (57 endpoints), FF hold -15.5 ps in both modes (699 endpoints, lane 3's `u_stager.pr_data[80]` to a bank writer FIFO entry); shift setup +358.4 ps; routed run 27: -263.7 ps setup, -34.2 ps FF hold | `make check-flat-timing` in `make signoff`, cd5b878; run 27, c3fa7ff |
 | Four-state outputs after reset | none unknown | none unknown (336 words) | `scripts/xcheck.sh`, 2652476 |
 
 Figures at placement use ideal clocks and placement parasitics, and the SRAMs
