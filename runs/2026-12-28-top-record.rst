@@ -170,3 +170,101 @@ nothing failing under them once the figures were written, and the rows were
 then removed. The chain's own sign-off run read the old figures, so its
 ``record`` check is open on those rows; the next sign-off of this database
 compares with the renewed file.
+
+What the closure round's route takes back
+-----------------------------------------
+
+The round's repair reached -8.3 ps at SS before its route, and the routed
+round reads -44.7 ps. The round routes every signal net again, on the
+guides of a new global route of the whole design. The wire capacitance of
+each net in the flow's SPEF (``build/top/results/6_final.spef``) was
+compared with that in the round's (``build/top_fix/results/6_final.spef``),
+over the 71,912 signal nets in both (a script run here, not committed):
+
+.. code-block:: text
+
+   common nets 71912 base cap 250.9 pF round cap 249.4 pF (-0.58%)
+   nets over 10 fF in base: 7461 median ratio 0.998, mean 0.992
+   ratio q0.10 0.937
+   ratio q0.90 1.053
+   ratio q0.99 1.192
+   net45519 23.2 -> 33.2 fF
+
+The route leaves the total as it was but moves each net's capacitance: a
+tenth of the nets over 10 fF grow by more than 5% and a hundredth by more
+than 19%. ``net45519`` is the long net from ``u_scale_merge.row_slot[1]``
+on the worst routed path (its resistance from 1.97 to 2.56 kOhm). The
+repair sizes the paths that miss on the base's wires, and the nets that the
+new route lengthens set the routed worst path. Keeping the unchanged nets'
+wires would keep their extraction, but on run 18 routing the changed nets
+among kept wires ended with 207 to 229 violations (record
+2026-12-26-revision-reroute).
+
+Late revision on the top of record
+----------------------------------
+
+``top-rev`` started in the chain once the top's sign-off run was stamped
+open (15:42 UTC), on ``build/top_fix/results/6_final`` with the sign-off
+run's extraction of it, with the revision's settings (``sb_*`` pins to the
+east edge, the revision SDC, every path in scope, a 30 ps setup margin, a
+3 ps hold margin, every signal net routed again, the route at 12 threads):
+
+.. code-block:: text
+
+   eco: 69616 standard cells, budget 2784 cells (4%)
+   eco: 90 pins of {sb_*} to the east edge from 2.00 to 25.04 um, beside 95 cells at y 6.60 um on average
+   eco: 90 nets changed outside repair estimated from placement
+   eco pins moved, slow: setup WNS -44.7 ps TNS -481.9 ps, hold WNS 29.1 ps TNS 0.0 ps
+   eco pins moved, fast: setup WNS 140.3 ps TNS 0.0 ps, hold WNS -8.0 ps TNS -131.5 ps
+   eco repaired, slow: setup WNS 3.7 ps TNS 0.0 ps, hold WNS 29.1 ps TNS 0.0 ps
+   eco repaired, fast: setup WNS 158.3 ps TNS 0.0 ps, hold WNS 3.0 ps TNS 0.0 ps
+   eco: 297 added, 0 removed, 174 resized, 28 moved, 471 changed of 69616 standard cells (0.68%, budget 2784)
+
+With the pins moved, the script's timing on the sign-off extraction reads
+the sign-off run's setup to the digit (-44.7 ps, TNS -481.9 ps against
+sign-off's 482 ps in all). The repair then meets setup and hold before the
+route. The worst port paths after repair are ing +46.3 ps setup and +11.0
+ps hold, feed +28.0 and +4.3 ps, sb +38.1 and +21.8 ps.
+
+The detailed route of the 72,693 nets went much as the closure round's
+(37,754 violations after the first iteration, 22 after the 20th, 0 after
+the 43rd) up to its 20th iteration (36), then held 3 violations from the 32nd iteration on (the router counts from
+0):
+
+.. code-block:: text
+
+   violations after each iteration, 0 to 47:
+   37554 4988 3248 1217 991 882 756 665 558 541 407 239 188 167 167 165 90 90
+   52 36 36 16 16 14 11 10 10 4 4 4 4 4 3 3 3 3 3 3 3 3 3 3 3 3 3 3 3 3
+   after the 47th: Metal Spacing M3 1, Short M2 1, Short M3 1
+
+Iterations past the 40th took up to 8 minutes each, and the router's count
+would have run to its 64th, past the end of the session, so the route was
+stopped at 19:24 UTC in the 48th, 3 h 30 min after it started. The
+route kept its memory under 29.7 GB at peak. With ``top-rev`` failed, the
+chain ended:
+
+.. code-block:: text
+
+   signoff: open steps: signoff-top
+   signoff: failed steps: check-flat-timing check-clock-flat top-rev signoff-top-rev checks-rev handoff
+   signoff: 13 passed, 1 open, 6 failed
+
+Not done
+--------
+
+- The revision's route did not end, so the revision has no GDS, no sign-off
+  run (``signoff-top-rev``), no own checks (``checks-rev``: flat timing,
+  flat clock, M7 tracks, scan shift, changed-cell count) and no hand-off
+  views (``make handoff``, which builds both revisions). The route of
+  every signal net runs to the router's own iteration count, where the
+  flow's top route is bounded at 40; whether the revision's route should be
+  bounded, with its violations routed again, has not been tried.
+- The top's misses at sign-off stay open, each on its row of
+  ``signoff/pending``: setup -44.7 ps at SS, hold -8.0 ps at FF in both
+  modes, port skew 71.8 ps at SS (TT and FF also over), two slew pins and
+  IR drop 3.97%. Flat FF hold (-15.5 ps) and flat clock skew (204.0 ps)
+  fail the own checks.
+- The closure round's route spreads the nets' wire capacitance and so
+  takes back the repair's margin on the worst paths; no round that keeps
+  the unchanged nets' wires was tried on this top.

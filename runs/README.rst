@@ -641,6 +641,16 @@ the fix.
      - 0
      - 11,296 (sign-off cell area); 1,001 cells changed (1.45%)
      - 2026-12-28-top-run32, 2026-12-28-top-record
+   * - late revision on the top of record (every signal net routed again, route at twelve threads)
+     - b4f9836
+     - detailed route, stopped in its 48th iteration at 3 violations
+     - +3.7 before the route
+     - 0 before the route
+     - +3.0 at FF before the route
+     - n/a
+     - 3 from the 32nd to the 47th iteration (peak 29.7 GB)
+     - 471 cells changed (0.68%)
+     - 2026-12-28-top-record
 
 The bench figures are recorded with their runs in the bench's own output:
 ``FIGURE cycles_per_tile`` 135.17 before and 128.00 after the arbitration

@@ -22,16 +22,15 @@ The design is **not signed off**, and release 1.0 has not been made.
 | `sculptor`, ECO round | the closure round (`make top-fix`) on run 26, routed: setup -72.9 ps and FF hold +4.3 ps against the base's -98.7 and -6.9 ps (1,012 cells, 1.48%); on run 27, routed: setup -68.9 ps (TNS -1,621 ps) and FF hold -7.8 ps against the base's -60.9 ps (TNS -18,984 ps) and -25.8 ps (1,330 cells, 2.00%), so worse on the worst path and better on the rest | 2026-12-27-top-run27 (941f9a6) |
 | `sculptor`, run 30 | on the current lane views, with the channel mouths cleared: 0 gcells over after every global route, routed with 0 violations; the sign-off run on the flow's database (before the closure round) gives SIGNOFF FAIL: setup -62.0 ps at SS (404 endpoints), hold -16.6 ps at FF, the shift mode's hold -8.6 ps at SS (`scan_en` into 4 SE pins), clock slew 121.6 ps at TT (15 pins), port skew 65.4 ps, 29 slew pins, IR 4.00%, and three record figures that no row names; 25 checks pass, DRC, LVS and gate-level runs among them | 2026-12-27-top-run30 (4b3b27a) |
 | `sculptor`, run 31 | the flow of ad0149e from run 30's resized placement: -7.5 ps at placement, 0 gcells over after every global route, -26.4 ps at its end; its detailed route, bounded at 40 iterations (0f5b20b), ended with 1 violation (an M3 spacing to VSS) in 1 h 52 min at ten threads (an earlier unbounded route of the same global route kept that violation from the 35th iteration and had not ended after 3 h 40 min); its databases were lost with the machine, and run 32 repeats it | 2026-12-28-top-run31 (0f5b20b) |
-| `sculptor`, top of record | run 32's closure round (ce2b924), routed with 0 violations; its sign-off run in `make signoff` gives SIGNOFF OPEN: setup -44.7 ps at SS (41 endpoints), hold -8.0 ps at FF in both modes (83 endpoints), port skew 71.8 ps at SS, 2 slew pins, IR 3.97% (VDD) and 3.36% (VSS), and the record figures of run 18, each on its row of `signoff/pending`; clock slew (40.1 ps at TT), `scan_en` in the shift mode, LVS, DRC, routing, macros, equivalence and gate-level runs pass | 2026-12-28-top-record (b4f9836) |
+| `sculptor`, top of record | run 32's closure round (ce2b924), routed with 0 violations; its sign-off run in `make signoff` gives SIGNOFF OPEN: setup -44.7 ps at SS (41 endpoints), hold -8.0 ps at FF in both modes (83 endpoints), port skew 71.8 ps at SS, 2 slew pins, IR 3.97% (VDD) and 3.36% (VSS), each on its row of `signoff/pending`, and the record figures of run 18, renewed since from this database; clock slew (40.1 ps at TT), `scan_en` in the shift mode, LVS, DRC, routing, macros, equivalence and gate-level runs pass | 2026-12-28-top-record (b4f9836) |
 | `sculptor`, run 29 | `make signoff` from synthesis: stopped in the late setup repair at global route (-198.4 ps after the hold passes, 150 gcells over, GRT-0229) | 2026-12-27-signoff-gate (fd63c16) |
-| late revision | not yet made on a top of the current RTL | 2026-12-26-revision-reroute |
+| late revision | made by `make top-rev` on the top of record up to its detailed route: 90 `sb_*` pins on the east edge, +3.7 ps setup at SS and +3.0 ps hold at FF before the route, 471 cells changed (0.68%); the route held 3 violations from its 32nd iteration (counted from 0) and was stopped in its 48th, after 3 h 30 min, for the end of the session; no sign-off run | 2026-12-28-top-record (b4f9836) |
 
 A sign-off step passes on SIGNOFF PASS alone, and each pending row names
 the items that fail. The top of record is the closure round on run 32
 (`make top-fix`). The sign-off run on it in `make signoff` gives SIGNOFF
 OPEN, with every miss on its row of `signoff/pending`, so it is not signed
-off. The open items, with their figures and causes, are
-listed there.
+off. The open items, with their figures and causes, are listed there.
 
 ## Targets and measured figures
 
@@ -55,10 +54,10 @@ listed there.
 | Outline | near 1.5:1; top at most 132,900 um2, lane 13,270 to 13,550 um2 | top 444.312 x 296.190 um (1.500, 131,601 um2); lane 77.976 x 171.990 um (13,411 um2) | top floorplan, 810b663; lane floorplan, 7613f3b |
 | SLVT cells | at most 35% | 6.9% of all cells (top 9.1%, lane 5.8%, final netlists of the top of record (run 32's closure round, ce2b924)) | `make check-slvt` in `make signoff`, cd5b878 |
 | Cells, lane | 40,000 planned (1.5x allowed at synthesis) | 31,662 | lane synthesis, 7613f3b |
-| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | not made on a top of the current RTL; on run 18 (which predates review row S8): 90 `sb_*` pins on the east edge, 42 cells changed (0.06%), its route ended on the base's 2 M5 shorts; lane revision SIGNOFF PASS (29 checks) | revision rounds on run 18, e4541b3 (record 2026-12-26-revision-reroute); lane revision sign-off, a7d7c79 |
+| Late revision | ECO within 4% of the cells, clock frozen, sideband on the east edge | on the top of record, before its route: 90 `sb_*` pins on the east edge from 2.00 to 25.04 um, 471 cells changed (0.68%), setup +3.7 ps at SS and hold +3.0 ps at FF; its route was stopped at 3 violations, so nothing is measured on a routed revision; lane revision SIGNOFF PASS (30 checks) | `make top-rev` in `make signoff`, b4f9836 (record 2026-12-28-top-record); lane revision sign-off in `make signoff`, cd5b878 |
 | Cells, top | 60,000 (the corrected estimate of about 45,000 doubled) | 47,056 at synthesis on the current RTL (44,212 without buffers and ties); 69,616 placed in the top of record (run 32's closure round, ce2b924) | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record) |
 | Scan chains | at most 2,000 flops | lane 6 x 1,567; top 6 x 1,973 and 1 x 1,974 on clk, 1 x 111 on pclk | placed-design check, 810b663 |
-| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch (lane of e852765); routed top of run 27 with its lanes: 32 chains, 51,517 flops, longest 1,972, 74,723 scan_out and 51,517 flop checks, no mismatch (74 minutes) | `make lane-scan-shift`, e852765; `make top-scan-shift`, run 27, c3fa7ff |
+| Scan shift simulation | every chain shifts | routed lane: 9,408 scan_out and 9,402 flop checks, no mismatch; top of record (run 32's closure round) with its lanes: 32 chains, 51,517 flops, longest 1,972, 74,723 scan_out and 51,517 flop checks, no mismatch (61 minutes) | `make lane-scan-shift` in `make signoff`, cd5b878; `make top-scan-shift` in `make signoff`, b4f9836 |
 | Clock insertion / skew | 595 ps / 100 ps flat | top of record (run 32's closure round, ce2b924): 575.9 ps insertion (`u_distributor.tile_kind_q`), 204.0 ps skew (top registers 371.9 to 575.9 ps; lanes 39.2 ps each); routed run 27: 571.3 and 169.8 ps | `make check-clock-flat` in `make signoff`, cd5b878; run 27, c3fa7ff |
 | Clock slew | 60 ps at TT | top of record (run 32's closure round, ce2b924): 40.1 ps at `u_scale_queue.release_index[1]/CLK`, 0 of 13,920 pins over, after the round's split of 4 tree nets behind 9 leaf buffers; run 30 before it: 121.6 ps (15 pins); the lane passes | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a; lane sign-off, e852765 |
 | Port-register skew | 45.45 ps at both levels | top of record (run 32's closure round, ce2b924): 71.8 ps at SS (67 of 1,655 port registers, `u_distributor.accept_last_q`), 50.5 ps at TT, 51.9 ps at FF; run 30: 65.4 ps at SS, TT and FF passing; the lane passes | top sign-off in `make signoff`, b4f9836 (record 2026-12-28-top-record); run 30, 4b3b27a; lane sign-off, e852765 |
@@ -85,23 +84,19 @@ scan chains stitched by location at both levels with a shift simulation of
 each, the lane's sign-off (SIGNOFF PASS) with its views, scan shift,
 floorplan check and four-state check, the top's crossing list, the
 floorplan, placement, chain, four-state and changed-cell checks with their
-failing cases, the revision's route method (every signal net routed
-again), a top on the current lane views routed with 0 gcells over and 0
-violations, with DRC, LVS, routing, macros and gate-level runs passing at
-sign-off (run 30), and a closure ECO round that improves on its base once
-routed (run 26: -98.7 to -72.9 ps).
+failing cases, the closure round's route method (every signal net routed
+again, 0 violations on run 32), a top on the current lane views routed with 0 gcells over and 0
+violations, the closure ECO round on it as the top of record (run 32),
+whose sign-off run in `make signoff` passes DRC, LVS, routing, macros,
+clock slew, equivalence and the gate-level runs and gives SIGNOFF OPEN on
+the rest, with its scan shift, floorplan, SLVT and M7 checks passing, and
+the recorded figures renewed from it.
 
-Open: the top's setup, hold in both modes, clock slew, port skew, slew
-pins and IR drop at sign-off, the record figures, and the flat skew and
-flat timing (`signoff/pending`, with figures and causes); a top of the
-current flow (run 31) routed, with its closure round and the sign-off of
-that database of record, and the top's own checks on it; the surviving
-mutants (argued equivalent or unreachable in the review table); the late
-revision on a top of the current RTL, with its sign-off, own checks and
-views; and a `make signoff` run that passes. The one started from an empty
-build folder (run 29) passed its lane steps and failed at the top's global
-route; the one resumed on run 30 routed the top (record
-2026-12-27-top-run30).
+Open: the top's setup at SS, hold at FF in both modes, port skew, two slew
+pins and IR drop at sign-off, and the flat skew and flat timing
+(`signoff/pending`, with figures and causes); the surviving mutants (argued
+equivalent or unreachable in the review table); the late revision on the top of record, whose detailed route was stopped at 3 violations for the end of the session, with its sign-off, own checks, changed-cell count and the hand-off views; and a
+`make signoff` run that passes.
 
 ## Release
 
@@ -175,7 +170,7 @@ that step again).
 | `make handoff` (`HANDOFF_REVISIONS=base`) | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of each revision and level in `build/handoff` |
 | `TRIAL=_x` | runs a level's flow in `build/LEVEL_x`, from results copied there |
 | `make lane-do-STEP`, `top-do-STEP` | one flow step (for example `top-do-4_1_cts`) without remaking its inputs |
-| `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's final netlist (`LANE_SCAN_ODB`, `TOP_SCAN_ODB` for others) |
+| `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of each level's final netlist (`LANE_SCAN_ODB`, `TOP_SCAN_ODB` for others); the top's databases are checked against the flow's chain report (`TOP_SCAN_REPORT`), which neither ECO round changes |
 | `make checks`, `checks-bad` | flat timing, flat clock, SLVT share and free M7 tracks, and their failing cases |
 | `make lane-eco`, `top-eco` | timing ECO round on the level's final database, written as a revision under `build/LEVEL_eco` |
 | `make top-fix` | the top's closure ECO round on the flow's final database (`TOP_BASE`), with clock gate and register pins behind long tree wires split off behind leaf buffers (`FIX_CLOCK_SPLIT_SLEW`), written to `build/top_fix`, the top's database of record, whose folder `signoff/sculptor.record.toml` names for the Makefile and both sign-off configurations of the top |
